@@ -1,0 +1,700 @@
+shimoni-vpu specification
+=========================
+
+shimoni-vpu is a vector engine for the digital front end of a cellular and
+Wi-Fi baseband. It runs a program of 32-bit instructions from its own program
+memory. Each vector instruction processes up to 4,096 elements of 8-bit or
+16-bit real or complex samples at eight elements per cycle. Samples enter on a
+128-bit AXI4-Stream port and results leave on another. Configuration, program
+loading and lookup-table loading use a daisy-chained register ring. The block
+is built in ASAP7 at 1.1 GHz (909 ps) as one top level, ``vpu``, that holds four
+identical hardened slices, ``vpu_slice``. The ports and registers seen from
+outside are specified in the interface specification.
+
+The operations and their pre- and post-processing follow the front-end
+processor described in *Application-Specific Instruction-Set Processor for
+Digital Front-End Processing in Wireless Communications*, sections IV-A and
+IV-B.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Estimated cells
+     - Macros
+   * - slice
+     - ``vpu_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 27,000
+     - 4 x ``fakeram_256x64`` (sample banks)
+   * - top
+     - ``vpu``
+     - 1
+     - 18,000
+     - ``fakeram_256x128`` (program memory), ``fakeram7_256x256`` (lookup
+       table)
+
+The parameter ``LANES_PER_SLICE`` is 2, so the engine has eight lanes. It may
+only be lowered to 1, and only if synthesis of the slice exceeds 40,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - lane (x2)
+     - slice
+     - pre-processing, complex multiplier, adder, shifter, downscale and
+       saturation over ``cint16`` operands
+   * - bank wrapper (x4)
+     - slice
+     - SRAM, BIST collar, role select between the instruction and stream
+       ports
+   * - slice BIST engine
+     - slice
+     - March C- over the four banks in parallel
+   * - sequencer
+     - top
+     - fetch, decode, loops and jumps, bank-set map, outstanding-write
+       interlock, rotation, halt and error status
+   * - address generators (x3)
+     - top
+     - X, Y and Z group addresses, double-buffered
+   * - read crossbar
+     - top
+     - four slices' words to eight lanes for X and Y, with word select and
+       unpacking
+   * - write crossbar
+     - top
+     - eight lane results packed to the Z type and routed to the Z words
+   * - reduction tree and accumulator
+     - top
+     - four-input tree level and the 40-bit accumulators
+   * - lookup path
+     - top
+     - index register, ``fakeram7_256x256``, entry select
+   * - stream input and output
+     - top
+     - AXI4-Stream skid buffers, fill and drain of the stream bank set, the
+       eight-beat output FIFO
+   * - ring node and registers
+     - top
+     - ring forwarding, ring-domain registers, staging rows, the command
+       handshake to the core
+   * - BIST controller
+     - top
+     - March C- over the two top macros, start and result collection for all
+       18 macros
+
+Data types and packing
+----------------------
+
+Every operand and result has one of four types. Each instruction names the
+type of X, of Y and of Z separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Type
+     - Element bits
+     - Elements per 64-bit word
+     - Words per group
+   * - 0
+     - ``int8``
+     - 8
+     - 8
+     - 1
+   * - 1
+     - ``int16``
+     - 16
+     - 4
+     - 2
+   * - 2
+     - ``cint8``
+     - 16 (real in bits 7:0, imaginary in 15:8)
+     - 4
+     - 2
+   * - 3
+     - ``cint16``
+     - 32 (real in bits 15:0, imaginary in 31:16)
+     - 2
+     - 4
+
+Element ``i`` of a word occupies bits ``[w*(i+1)-1 : w*i]`` for element width
+``w``. All values are two's complement.
+
+Bank sets
+---------
+
+Each slice holds four banks of 256 words of 64 bits. Bank ``b`` of the four
+slices together forms bank set ``b`` (8 KiB), addressed by a 10-bit word
+address ``g``. Word ``g`` lies in slice ``g mod 4`` at row ``g div 4``.
+
+A group is the eight elements that the eight lanes take in one cycle. Element
+``k`` of a group goes to lane ``k``, and lane ``k`` is lane ``k mod 2`` of slice
+``k div 2``. Groups are aligned to their size in words, so a group always
+occupies distinct slices and no bank is asked for two words in one cycle.
+
+A vector of ``L`` elements of a type with ``p`` words per group occupies
+``ceil(L/8) * p`` words. It fits a bank set if that is at most 1,024. A vector
+whose length is not a multiple of eight ends with a partial group. The lanes
+past the end are invalid, and the unused elements of the last written word are
+written as zero, because the banks have no write mask.
+
+Instructions name logical sets 0, 1 and 2. A four-entry map in the sequencer
+gives each logical set its physical set, and the fourth physical set belongs
+to the stream ports. After reset the map is logical 0, 1, 2 to physical 0, 1,
+2, and physical set 3 is the stream set.
+
+Instruction set
+---------------
+
+Instructions are 32 bits. The program memory holds 256 rows of 128 bits, four
+instructions to a row, so the program counter has 10 bits. Instruction ``pc``
+is bits ``[32*(pc mod 4)+31 : 32*(pc mod 4)]`` of row ``pc div 4``. Bits 31:28
+give the class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Mnemonic
+     - Fields
+     - Action
+   * - 0x0
+     - ``NOP``
+     -
+     - none
+   * - 0x1
+     - ``HALT``
+     -
+     - stops fetching; the sequencer is halted once every outstanding-write
+       count is zero
+   * - 0x2
+     - ``AGEN``
+     - 27:26 generator (0 X, 1 Y, 2 Z; 3 rejected), 25:24 field, 17:0 value
+     - writes one field of a generator's next configuration
+   * - 0x3
+     - ``SETL``
+     - 12:0 length L, 17:13 right shift r, 22:18 left shift l
+     - sets the vector length and the shifts used by later vector
+       instructions
+   * - 0x4
+     - ``LOOP``
+     - 27 counter, 11:0 count
+     - loads loop counter 0 or 1 with count
+   * - 0x5
+     - ``JUMP``
+     - 9:0 target
+     - continues at target
+   * - 0x6
+     - ``DJNZ``
+     - 27 counter, 9:0 target
+     - decrements the counter and continues at target if the result is not
+       zero
+   * - 0x7
+     - ``ROT``
+     - 1:0 result set R, 2 flush, 13:4 drain beats D
+     - rotates the bank-set map (see Rotation)
+   * - 0x8
+     - ``VOP``
+     - 27:24 operation, 23:22 X set, 21:20 Y set, 19:18 Z set, 17:16 X type,
+       15:14 Y type, 13:12 Z type, 11:8 X pre-processing, 7:4 Y
+       pre-processing
+     - runs one vector instruction
+   * - other
+     -
+     -
+     - rejected
+
+Bits that no field uses are ignored. A rejected instruction halts the
+sequencer with an error code and the program counter of the instruction (see
+Errors).
+
+Vector operations
+~~~~~~~~~~~~~~~~~
+
+Each operand element is first unpacked to ``cint16`` parts ``(re, im)``: an
+8-bit part is sign-extended, and a real type has ``im = 0``. Pre-processing
+then gives 17-bit parts (see below). With X parts ``(a, b)`` and Y parts
+``(c, d)``, the lanes compute 34-bit parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Mnemonic
+     - Result
+     - Operands
+   * - 0
+     - ``ADD``
+     - ``(a + c, b + d)``
+     - X, Y
+   * - 1
+     - ``MUL``
+     - ``(a*c - b*d, a*d + b*c)``
+     - X, Y
+   * - 2
+     - ``SQMAG``
+     - ``(a*a + b*b, 0)``
+     - X
+   * - 3
+     - ``SQR``
+     - ``(a*a - b*b, 2*a*b)``
+     - X
+   * - 4
+     - ``COPY``
+     - ``(a, b)``
+     - X
+   * - 5
+     - ``SHIFT``
+     - ``(a * 2^l, b * 2^l)``
+     - X
+   * - 6
+     - ``LOOKUP``
+     - table entry at the index taken from X
+     - X
+   * - 7
+     - ``SUM``
+     - ``(sum of a, sum of b)`` over the vector
+     - X
+   * - 8
+     - ``MAX``
+     - largest ``a`` and its element index
+     - X
+   * - 9 to 15
+     - rejected
+     -
+     -
+
+Every instruction still names three different logical sets, even where an
+operation reads no Y.
+
+Pre-processing
+~~~~~~~~~~~~~~
+
+Each operand has a 4-bit pre-processing field, applied to each part in this
+order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Action
+   * - 0
+     - rescale
+     - multiplies an 8-bit type's parts by 256, so that they take the 16-bit
+       scale; no effect on 16-bit types
+   * - 1
+     - zero
+     - sets the imaginary part to zero
+   * - 2
+     - abs
+     - replaces each part by its absolute value
+   * - 3
+     - neg
+     - negates each part
+
+The parts then lie in [-32768, 32768] and need 17 bits, since the absolute
+value or negation of -32768 is 32768. Products and sums stay below 2^31 in
+magnitude and fit the 34-bit results.
+
+Downscale and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every result part ``v`` is downscaled by the right shift ``r`` with rounding
+half up, ``(v + 2^(r-1)) >> r`` for ``r > 0`` (arithmetic shift), and then
+saturated to the part width of the Z type (8 bits for ``int8`` and
+``cint8``, 16 bits for ``int16`` and ``cint16``). A real Z type keeps the real
+part only. ``SHIFT`` applies its left shift ``l`` before the downscale; ``l``
+above 16 is rejected. Other operations ignore ``l``.
+
+Lookup
+~~~~~~
+
+``LOOKUP`` reads the real part of each X element as 16 bits (an 8-bit part
+multiplied by 256), without pre-processing, and takes bits 15:5 as an 11-bit
+index. Bits 10:3 of the index select a 256-bit table row and bits 2:0 one of
+its eight ``cint16`` entries, entry ``e`` in bits ``[32e+31 : 32e]``. The entry
+is downscaled by ``r`` and saturated to the Z type like any result. A lookup
+runs one element per cycle. Division is a ``LOOKUP`` of reciprocals followed by
+a ``MUL``.
+
+Reductions
+~~~~~~~~~~
+
+``SUM`` and ``MAX`` take the pre-processed X parts. ``SUM`` adds the real and
+the imaginary parts in two 40-bit accumulators. ``MAX`` compares the real
+parts, keeps the largest with its element index, and gives a tie to the lowest
+index. Invalid lanes of the last group add zero and are never selected. The
+result is written as one ``cint16`` element at the first Z address, whatever
+the Z type: a sum as its two downscaled and saturated parts, a maximum as its
+downscaled and saturated value in the real part and its index in the
+imaginary part. The rest of that word is written as zero. The raw
+accumulators and the index are readable over the ring.
+
+Length and shifts
+~~~~~~~~~~~~~~~~~
+
+``SETL`` sets ``L`` (1 to 4,096), ``r`` and ``l``. After reset ``L`` is 8 and
+both shifts are 0. A ``VOP`` is rejected if ``L`` is 0 or above 4,096, if X,
+or Y for ``ADD`` and ``MUL``, or Z for operations other than ``SUM`` and
+``MAX``, does not fit a bank set at its type, or if ``SHIFT`` has ``l`` above
+16.
+
+Address generators
+~~~~~~~~~~~~~~~~~~
+
+The X, Y and Z generators step over groups. Each holds a next configuration,
+written by ``AGEN``, and an active one. A ``VOP`` copies all three next
+configurations into the active ones when it issues, so the next instruction
+is configured while one runs. The next configuration keeps its values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Name
+     - Value bits
+     - After reset
+     - Meaning
+   * - 0
+     - base
+     - 9:0
+     - 0
+     - first word address; the low bits below the group size are ignored
+   * - 1
+     - stride
+     - 9:0
+     - 1
+     - groups advanced per step, modulo the wrap region
+   * - 2
+     - skip
+     - 17:10 every, 9:0 gap
+     - 0, 0
+     - after every ``every`` steps, ``gap`` more groups are skipped; 0 turns
+       skipping off
+   * - 3
+     - repeat and wrap
+     - 3:0 repeat, 5:4 wrap
+     - 0, 0
+     - each address is issued ``repeat + 1`` times; wrap 0 is the whole set,
+       1 a half, 2 a quarter and 3 an eighth
+
+For step ``j`` (counting distinct addresses) the word address is::
+
+    off  = (j * stride + (every ? (j div every) * gap : 0)) * p
+    size = 1024 >> wrap
+    addr = (base_aligned & ~(size - 1)) | ((base_aligned + off) mod size)
+
+where ``p`` is the operand's words per group. A ``LOOKUP`` issues each X group
+address for eight cycles (fewer for the last group), one element a cycle, and
+writes each Z group once.
+
+Rotation
+~~~~~~~~
+
+``ROT R, flush, D`` passes a result set to the stream ports and gives the
+program the newest input block. It waits until
+
+- every outstanding-write count of the sets it moves (logical 0, logical R
+  and the stream set) is zero,
+- the drain of the stream set has read all its beats, and
+- the fill of the stream set is complete, or, for the flush form, no beat of
+  the next input block has been accepted yet.
+
+Then the map changes in one cycle: the stream ports take R's physical set,
+logical 0 takes the stream set, and if R is not 0, logical R takes the old
+logical 0. The drain then sends D beats (0 to 512) of the new stream set from
+word 0, and the fill starts again behind the drain. A flush rotation that did
+not wait for a fill records a fill length of zero. R = 3 is rejected.
+
+A loop that processes one block per pass is ``ROT 2, 0, D`` then the vector
+instructions that read logical 0 and write logical 2. The last results of a
+burst leave with ``ROT 2, 1, D``.
+
+Interlock
+~~~~~~~~~
+
+The sequencer keeps a count of outstanding writes for each physical set. Every
+group issue that will write a set reloads its count with 12, and the count
+falls by one each cycle. A ``VOP`` issues its first group only when the counts
+of its X and Y sets are zero, and a ``ROT`` waits as above. Writes of one set
+by successive instructions land in issue order and need no wait.
+
+Loops and jumps
+~~~~~~~~~~~~~~~
+
+Two loop counters of 12 bits are loaded by ``LOOP``. ``DJNZ`` decrements the
+named counter and jumps if the result is not zero, so a count of n runs the
+body n times. A jump costs two cycles of fetch.
+
+Sequencer states
+~~~~~~~~~~~~~~~~
+
+After reset the sequencer is halted. A start command over the ring loads the
+program counter from ``START_PC`` and starts fetching. ``HALT``, a halt
+command or an error stops fetching. A halt command takes effect at the next
+instruction boundary, after the current instruction has issued its last group.
+
+Errors
+~~~~~~
+
+An error halts the sequencer, which keeps the error code and the program
+counter until the next start or a clear command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Cause
+   * - 0
+     - none
+   * - 1
+     - unknown class, operation or generator, or ``ROT`` with R = 3
+   * - 2
+     - a set named twice after mapping
+   * - 3
+     - a length of zero or above 4,096, or a vector that does not fit
+   * - 4
+     - ``SHIFT`` with a left shift above 16
+   * - 5
+     - BIST start refused
+   * - 6
+     - program or table load refused
+
+Operand trip
+------------
+
+Every operand leaves a slice bank, crosses the top's read crossbar to a lane
+in any slice, and its result crosses the write crossbar back to a bank. Every
+slice port is registered on the slice side. The trip takes 12 cycles from
+address issue to the bank write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - group address from an address generator
+     - top strip
+   * - 1
+     - bank address, bank select and enable
+     - slice input
+   * - 2
+     - SRAM captures the address
+     - slice
+   * - 3
+     - read data after the role select
+     - slice output
+   * - 4
+     - read crossbar input, all four slices' words
+     - top strip
+   * - 5
+     - lane operand after word select and unpacking to ``cint16``
+     - slice input
+   * - 6
+     - pre-processing to 17-bit parts
+     - slice lane
+   * - 7
+     - partial products and the first compression levels
+     - slice lane
+   * - 8
+     - last compression levels and final adds, 34 bits
+     - slice lane
+   * - 9
+     - downscale with rounding and saturation
+     - slice output
+   * - 10
+     - write crossbar, results packed to the Z type
+     - top strip
+   * - 11
+     - bank write address, select and data
+     - slice input
+   * - 12
+     - SRAM captures the write
+     - slice
+
+The multiplier uses radix-4 Booth partial products of the 17-bit parts. The
+partial products of ``a*c`` and ``-b*d`` are summed in one compression tree,
+and those of ``a*d`` and ``b*c`` in another, each tree split between edges 7
+and 8.
+
+Fetch and decode take two cycles, so an instruction of ``L`` elements
+completes in ``L/8 + 14`` cycles from its fetch to its last write, and a
+``LOOKUP`` in ``L + 14``. The sequencer measures this for each vector
+instruction and keeps the last value in the ``CYCLES`` register.
+
+A lookup uses the same trip. The X element leaves the read crossbar at edge 4
+as an index, registered at edge 5 and captured by the table at edge 6. The
+entry is selected at edge 7, downscaled and saturated at edge 9 and joins the
+write crossbar at edge 10.
+
+Reductions take the pre-processed X parts at edge 6. Each slice combines its
+two lanes into one partial register at edge 7 (a sum, or a value with its
+index). The top's tree reduces the four partials into one register at edge 8,
+and the accumulator adds, or compares and selects, in one cycle at edge 9. The
+final value is downscaled and saturated into the write crossbar register at
+edge 10 and written at edge 12 in the slot of the last group.
+
+Stream ports
+------------
+
+The stream ports share the stream set. A 128-bit beat is two words: beat
+``n`` of a block is word ``2n`` (``tdata[63:0]``) and word ``2n+1``
+(``tdata[127:64]``), which lie in one slice pair. The fill writes beats from
+word 0, and ends at ``s_axis_tlast`` or at 512 beats, whichever comes first.
+Beats past 512 are accepted and dropped up to ``s_axis_tlast``, with a sticky
+overflow bit. The fill length is recorded in beats.
+
+The drain reads D beats from word 0 of the stream set and sends them with
+``m_axis_tlast`` on the last. Drain reads are issued only against free space
+in the eight-beat output FIFO. The fill follows the drain through the set: it
+writes a beat only after the drain has read it. The two ports use opposite
+slice pairs in each cycle, and the drain goes first when they meet.
+
+After a fill is complete, ``s_axis_tready`` stays low until a rotation starts
+the next fill.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Mode ``func``
+     - Mode ``shift``
+   * - ``clk``
+     - port ``clk``
+     - 909 ps
+     - 10 ns
+   * - ``ring_clk``
+     - port ``ring_clk``, asynchronous to ``clk``
+     - 10 ns
+     - 10 ns
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Setup is
+timed at SS (0.63 V, 100 C), hold at SS and FF, with 5% derates on cells and
+nets and 10% on the SRAMs, whose views are typical only. In ``shift``,
+``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0, and the BIST
+engines run at the functional clock.
+
+Both resets are active low and synchronous to their own clock, and each passes
+through a two-flop reset synchronizer in its domain that ``test_mode``
+bypasses. No port accepts a transfer while the logic behind it is in reset,
+including the synchronizer's cycles. Every clock gate's enable includes its
+domain's reset, so gated registers see the synchronous reset.
+
+Each domain holds its internal reset until the other domain has seen it. The
+core reset is released only after the ring domain has answered it through a
+synchronizer, and the ring reset likewise. A core reset shorter than a
+``ring_clk`` period is therefore stretched, and the ring side always learns of
+it. While the ring domain is itself in reset, a core reset is held until the
+ring reset ends, so ``ring_clk`` must run for the core to leave reset.
+
+A core reset alone leaves the ring node forwarding and the ring-domain
+registers intact, and leaves the sequencer halted until it is started over the
+ring. A command that was pending when the core reset began is answered with
+status 1. A ring reset alone leaves a running program running and clears the
+ring-domain registers.
+
+The stream input keeps a flag that shows whether an input block is open, that
+is, a beat has been accepted and its ``s_axis_tlast`` has not. A core reset
+alone leaves the flag unchanged, and a reset of both domains together clears
+it. After a core reset the input discards beats up to and including the next
+``s_axis_tlast`` only if the flag was set, so a block that starts after the
+reset is processed.
+
+Ring commands cross to the core with a four-phase handshake. The ring side
+raises a request with the command held stable, the core executes it once on
+the request's rising edge and raises an acknowledge with its status and read
+data held stable, and both return to idle in turn. Both halves pass through
+two-flop synchronizers.
+
+Test
+----
+
+Every flop is a scan flop. ASAP7 has no scan flop with an asynchronous reset,
+so every reset is synchronous. Each slice has two chains. The top has two core
+chains of about the slices' chain length and one ``ring_clk`` chain, so
+``scan_in`` and ``scan_out`` have 11 bits: bits 7:0 are the slices' chains
+(slice ``s`` on bits ``2s`` and ``2s+1``), bits 9:8 the top's core chains and
+bit 10 the ``ring_clk`` chain. No chain mixes clocks or ends on a
+synchronizer's first stage. Scan ports are declared in the RTL with outputs
+tied low until insertion. Clock gates use the kit's ICG cell with its test
+enable on ``scan_en``.
+
+Memory BIST
+~~~~~~~~~~~
+
+Every SRAM has a BIST collar. Five engines run March C-
+(``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``) with a
+solid background: one in each slice over its four banks in parallel and one in
+the top over the program memory and the lookup table. ``mbist_start``, or the
+BIST start command, starts all five. BIST starts only while the sequencer is
+halted and both stream ports are idle (no input block open, drain finished and
+output FIFO empty). A start at any other time is refused with error code 5.
+During BIST ``s_axis_tready`` and ``m_axis_tvalid`` are held low.
+``mbist_done`` rises when all five have finished and ``mbist_fail`` shows
+whether any macro failed. Both hold until the next start or core reset. The
+failing macros are readable over the ring. The sequencer stays halted
+afterwards, because the program memory and the table then hold test patterns
+and must be reloaded.
+
+Floorplan
+---------
+
+The slice is about 72 by 144 um, 1:2 and tall, sized so that cells and macros
+fill 54% of its core after placement. Its four SRAMs (16.72 by 42 um, pins on
+one edge on M4) stand in two stacks of two against the west and east core
+edges at the north end, mirrored so that their pins face the central spine.
+The spine holds the bank wrappers and role select. The two lanes fill the
+south half next to the pin edge, because operands and results cross that
+edge every cycle. All slice signal pins are on its south edge.
+
+The top is a 2.5:1 rectangle of about 510 by 204 um. The four slices stand in
+a row against the north edge with 12 um channels. A strip of about 56 um along
+the south edge holds the crossbars, address generators, reduction tree and
+accumulator, BIST controller and ring node. Its height follows from the
+horizontal wiring at its centre: about 512 read-crossbar wires, 256
+write-crossbar wires, 256 stream wires and about 250 control wires, at about
+22 usable tracks per um on M4 and M6, which need about 58 um. The west end
+holds the stream input and the lookup table, next to the strip, and the east
+end holds the stream output, the program memory and the sequencer. Channels
+hold no logic but decap and the grid's via stacks.
+
+Power grid
+----------
+
+The supply is 0.7 V. The slice has M1 and M2 followpins, M5 straps that also
+cross the SRAMs to reach their M4 supply pins, and M6 straps that are its
+block pins. The top adds M7 straps over the whole die, landing on the slices'
+M6 pins, and M8 and M9 meshes fed from bumps. VDD and VSS bumps alternate on a
+50 um area array over the whole block.
+
+The drop limit is 3% of 0.7 V per rail at 1.25 times peak power, which is 2.4%
+at peak power, since a static drop scales with current. The drops of the two
+levels add, so the slice gets 0.4% and the top 2.0% at peak. SRAM power at
+one access per cycle is 2.5 mW per ``fakeram_256x64``, 4 mW for the program
+memory and 7 mW for the lookup table. The kit's Liberty already gives each
+clocked macro 2.96 mW of clock energy at 1.1 GHz, which covers a bank's
+estimate, so only the program memory and the lookup table get their estimates
+added.
+
+Routing layers and cells
+------------------------
+
+The slice routes on M1 to M6. The top routes signals on M1 to M7, and M8 and
+M9 carry power only. SLVT cells are at most 35% of each level's cells.
