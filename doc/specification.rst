@@ -448,8 +448,10 @@ instruction boundary, after the current instruction has issued its last group.
 Errors
 ~~~~~~
 
-An error halts the sequencer, which keeps the error code and the program
-counter until the next start or a clear command.
+Codes 1 to 4 come from the program. Such an error halts the sequencer, which
+keeps the code and the program counter of the instruction until the next start
+or a clear command. Codes 5 and 6 come from refused commands. They are
+recorded the same way but leave a running program running.
 
 .. list-table::
    :header-rows: 1
