@@ -309,7 +309,8 @@ through a core reset. Core registers are reached over the command handshake.
      - ``CYCLES``
      - R
      - core
-     - 15:0, fetch to last write of the last vector instruction
+     - 15:0, issue of the first group to the write of the last group of the last
+       vector instruction
    * - 0x0011
      - ``ACC_RE_LO``
      - R

@@ -534,8 +534,12 @@ and 8.
 
 Fetch and decode take two cycles, so an instruction of ``L`` elements
 completes in ``L/8 + 14`` cycles from its fetch to its last write, and a
-``LOOKUP`` in ``L + 14``. The sequencer measures this for each vector
-instruction and keeps the last value in the ``CYCLES`` register.
+``LOOKUP`` in ``L + 14``. For each vector instruction the sequencer counts the
+clock edges from the issue of its first group (edge 0) to the bank write of
+its last group (edge 12), both included, and keeps the count of the last
+completed instruction in the ``CYCLES`` register. Without stalls this is
+``ceil(L/8) + 12``, or ``L + 12`` for a ``LOOKUP``, two cycles under the bound
+because fetch and decode are not counted.
 
 A lookup uses the same trip. The X element leaves the read crossbar at edge 4
 as an index, registered at edge 5 and captured by the table at edge 6. The
