@@ -145,8 +145,10 @@ occupies distinct slices and no bank is asked for two words in one cycle.
 A vector of ``L`` elements of a type with ``p`` words per group occupies
 ``ceil(L/8) * p`` words. It fits a bank set if that is at most 1,024. A vector
 whose length is not a multiple of eight ends with a partial group. The lanes
-past the end are invalid, and the unused elements of the last written word are
-written as zero, because the banks have no write mask.
+past the end are invalid. A Z word that holds at least one valid element is
+written whole, with zeros in its unused elements, because the banks have no
+write mask. A Z word of the last group that holds no valid element is not
+written.
 
 Instructions name logical sets 0, 1 and 2. A four-entry map in the sequencer
 gives each logical set its physical set, and the fourth physical set belongs
@@ -216,7 +218,9 @@ give the class.
 
 Bits that no field uses are ignored. A rejected instruction halts the
 sequencer with an error code and the program counter of the instruction (see
-Errors).
+Errors). A ``VOP`` that names logical set 3 and a ``ROT`` that drains more than
+512 beats are rejected with code 1. Where one instruction has several faults,
+the lowest code is reported.
 
 Vector operations
 ~~~~~~~~~~~~~~~~~
@@ -338,8 +342,10 @@ index. Invalid lanes of the last group add zero and are never selected. The
 result is written as one ``cint16`` element at the first Z address, whatever
 the Z type: a sum as its two downscaled and saturated parts, a maximum as its
 downscaled and saturated value in the real part and its index in the
-imaginary part. The rest of that word is written as zero. The raw
-accumulators and the index are readable over the ring.
+imaginary part. Both parts saturate to 16 bits. The first Z address is the
+Z base aligned to the Z type's group size, and the rest of that word is written
+as zero. The raw accumulators and the index are readable over the ring. A
+``MAX`` leaves the imaginary accumulator at zero.
 
 Length and shifts
 ~~~~~~~~~~~~~~~~~
@@ -415,7 +421,9 @@ Then the map changes in one cycle: the stream ports take R's physical set,
 logical 0 takes the stream set, and if R is not 0, logical R takes the old
 logical 0. The drain then sends D beats (0 to 512) of the new stream set from
 word 0, and the fill starts again behind the drain. A flush rotation that did
-not wait for a fill records a fill length of zero. R = 3 is rejected.
+not wait for a fill records a fill length of zero, and a flush rotation that
+finds the fill complete acts as an ordinary one. ``FILL_LEN`` changes when a
+fill completes.
 
 A loop that processes one block per pass is ``ROT 2, 0, D`` then the vector
 instructions that read logical 0 and write logical 2. The last results of a
@@ -435,7 +443,12 @@ Loops and jumps
 
 Two loop counters of 12 bits are loaded by ``LOOP``. ``DJNZ`` decrements the
 named counter and jumps if the result is not zero, so a count of n runs the
-body n times. A jump costs two cycles of fetch.
+body n times. A counter at zero wraps to 4,095. The program counter wraps from
+1,023 to 0. A jump costs two cycles of fetch.
+
+When a ``Z`` generator repeats an address, the same word is written again and
+the last write stands. The ``MAX`` index is the element's position in the
+vector, not its address.
 
 Sequencer states
 ~~~~~~~~~~~~~~~~
