@@ -162,7 +162,9 @@ Stream input
 A transfer takes place on a rising edge of ``clk`` with ``s_axis_tvalid`` and
 ``s_axis_tready`` both high. ``s_axis_tready`` is low during a core reset and
 its synchronizer cycles, during BIST, and while the fill has to wait: for the
-drain to read a beat, or for a rotation after a complete fill.
+drain to read a beat, or for a rotation after a complete fill. The port's skid
+buffer holds up to two beats beyond those written, so after a complete fill at
+most two beats of the next block are taken before ``s_axis_tready`` falls.
 
 .. list-table::
    :header-rows: 1

@@ -582,8 +582,12 @@ in the eight-beat output FIFO. The fill follows the drain through the set: it
 writes a beat only after the drain has read it. The two ports use opposite
 slice pairs in each cycle, and the drain goes first when they meet.
 
-After a fill is complete, ``s_axis_tready`` stays low until a rotation starts
-the next fill.
+The input port is a two-entry skid buffer whose ``s_axis_tready`` leaves a
+register, so that the port's wire to the west edge ends in flip-flops. After a
+fill is complete, the skid buffer takes at most two beats of the next block,
+which belong to the next fill, and ``s_axis_tready`` then stays low until a
+rotation starts that fill. A beat held in the skid buffer counts as accepted
+for the flush form of the rotation and for the block-open flag.
 
 Clocks, resets and modes
 ------------------------

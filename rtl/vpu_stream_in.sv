@@ -52,9 +52,33 @@ module vpu_stream_in (
   logic         behind_drain;
   logic         pair_free;
 
-  assign accept   = s_axis_tvalid && s_axis_tready;
+  logic [127:0] port_data;
+  logic         port_valid;
+  logic         port_last;
+  logic         port_ready;
+  logic         port_fire;
+  logic         started;
+  logic         entries_empty;
+
+  vpu_skid #(
+    .WIDTH(129)
+  ) u_skid (
+    .clk      (clk),
+    .rst      (core_rst),
+    .hold     (bist_active),
+    .in_data  ({s_axis_tlast, s_axis_tdata}),
+    .in_valid (s_axis_tvalid),
+    .in_ready (s_axis_tready),
+    .out_data ({port_last, port_data}),
+    .out_valid(port_valid),
+    .out_ready(port_ready)
+  );
+
+  assign port_fire = s_axis_tvalid && s_axis_tready;
+
+  assign accept   = port_valid && port_ready;
   assign push     = accept && !discard && !dropping;
-  assign beat_end = s_axis_tlast || port_beats == 10'd511;
+  assign beat_end = port_last || port_beats == 10'd511;
 
   // a rotation after a complete fill opens the port for the next block, while a
   // flush rotation keeps what the port holds, because those beats belong to the new fill
@@ -64,7 +88,7 @@ module vpu_stream_in (
   always_comb begin
     port_beats_next  = port_beats;
     port_closed_next = port_closed;
-    started_next     = fill_started;
+    started_next     = started;
     dropping_next    = dropping;
     discard_next     = discard;
     if (reopen) begin
@@ -76,11 +100,11 @@ module vpu_stream_in (
       port_closed_next = beat_end;
       started_next     = 1'b1;
     end
-    if (push && beat_end && !s_axis_tlast)
+    if (push && beat_end && !port_last)
       dropping_next = 1'b1;
-    else if (accept && s_axis_tlast)
+    else if (accept && port_last)
       dropping_next = 1'b0;
-    if (accept && s_axis_tlast)
+    if (accept && port_last)
       discard_next = 1'b0;
   end
 
@@ -93,25 +117,26 @@ module vpu_stream_in (
     if (core_rst) begin
       port_beats    <= '0;
       port_closed   <= 1'b0;
-      fill_started  <= 1'b0;
+      started       <= 1'b0;
       dropping      <= 1'b0;
       discard       <= block_open && !both_rst;
-      s_axis_tready <= 1'b0;
+      port_ready    <= 1'b0;
     end else begin
       port_beats    <= port_beats_next;
       port_closed   <= port_closed_next;
-      fill_started  <= started_next;
+      started       <= started_next;
       dropping      <= dropping_next;
       discard       <= discard_next;
-      s_axis_tready <= ready_next;
+      port_ready    <= ready_next;
     end
   end
 
-  // kept through a core reset alone
+  // kept through a core reset alone, and set by what the port has taken, since
+  // a reset also empties the skid buffer
   always_ff @(posedge clk) begin
     if (both_rst)
       block_open <= 1'b0;
-    else if (accept)
+    else if (port_fire)
       block_open <= !s_axis_tlast;
   end
 
@@ -140,7 +165,7 @@ module vpu_stream_in (
     );
 
     always_ff @(posedge gated_clk) begin
-      data <= s_axis_tdata;
+      data <= port_data;
       last <= beat_end;
     end
 
@@ -167,13 +192,17 @@ module vpu_stream_in (
 
   // the entry of the issued beat is not written again before the slices take it,
   // so it serves as the write data register
-  assign fill_data    = entry_data[issued_entry];
-  assign buffer_empty = count == 2'd0;
+  assign fill_data     = entry_data[issued_entry];
+  assign entries_empty = count == 2'd0;
+  assign buffer_empty  = entries_empty && !port_valid;
+
+  // a beat waiting in the skid buffer has been accepted at the port
+  assign fill_started = started || (port_valid && !discard && !dropping);
 
   // fill, behind the drain and off its slice pair
   assign behind_drain = fill_count >= drain_length || fill_count < drain_issued;
   assign pair_free    = !(drain_issue && drain_issued[0] == fill_count[0]);
-  assign fill_issue   = !buffer_empty && !bist_active && !rot_fire && behind_drain && pair_free;
+  assign fill_issue   = !entries_empty && !bist_active && !rot_fire && behind_drain && pair_free;
   assign fill_beat    = fill_count[8:0];
 
   always_ff @(posedge clk) begin

@@ -9,7 +9,7 @@ VERILATOR_FLAGS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --x-in
 COMMON := $(addprefix $(ROOT)/rtl/,vpu_pkg.sv vpu_sync.sv vpu_reset_sync.sv vpu_clock_gate.sv) \
           $(ROOT)/tb/models/ICGx2_ASAP7_75t_R.v
 
-STREAM_RTL := $(COMMON) $(addprefix $(ROOT)/rtl/,vpu_out_fifo.sv vpu_stream_in.sv vpu_stream_out.sv vpu_stream.sv)
+STREAM_RTL := $(COMMON) $(addprefix $(ROOT)/rtl/,vpu_out_fifo.sv vpu_skid.sv vpu_stream_in.sv vpu_stream_out.sv vpu_stream.sv)
 
 CONTROL_RTL := $(COMMON) $(addprefix $(ROOT)/tb/models/,fakeram_256x128.v fakeram7_256x256.v) \
                $(addprefix $(ROOT)/rtl/,vpu_march.sv vpu_sram_256x128.sv vpu_sram_256x256.sv vpu_reset_ctrl.sv \
