@@ -79,6 +79,7 @@ module vpu_cmul (
     logic [33:0] side_carry;
     logic [33:0] side_in;
     logic [33:0] main_carry;
+    // the side carry depends on in0 to in2 only, so no carry runs across more than one column
     parity = (in0 ^ in1) ^ (in2 ^ in3);
     side_carry = (in0 & in1) | (in0 & in2) | (in1 & in2);
     side_in = {side_carry[32:0], 1'b0};

@@ -22,7 +22,8 @@ module vpu_lane (
   logic arithmetic;
   logic reduction;
 
-  assign arithmetic = (op == OP_ADD) | (op == OP_MUL) | (op == OP_SQMAG) | (op == OP_SQR) | (op == OP_COPY) | (op == OP_SHIFT);
+  assign arithmetic = (op == OP_ADD) | (op == OP_MUL) | (op == OP_SQMAG) | (op == OP_SQR) | (op == OP_COPY) |
+                      (op == OP_SHIFT);
   assign reduction = (op == OP_SUM) | (op == OP_MAX);
 
   // valid chain, edges 6 to 9

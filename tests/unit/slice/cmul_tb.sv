@@ -53,7 +53,7 @@ module cmul_tb;
     return longint'($signed(part));
   endfunction
 
-  // results as the spec gives them, plus the rounding half that the unit adds
+  // results of the operations, plus the rounding half that the unit adds
   task automatic expected(vector_t v, output logic [33:0] want_re, output logic [33:0] want_im);
     longint va;
     longint vb;

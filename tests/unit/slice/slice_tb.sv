@@ -592,6 +592,22 @@ module slice_tb;
       repeat (4)
         cycle();
 
+      // a z write lands at edge 12: a read taken by the SRAM one edge earlier returns the old word,
+      // one edge later the new word
+      for (int n = 0; n < 16; n++) begin
+        access = '{1'b1, 1'b0, 2'(n), 8'(200 + n), 64'd0};
+        x_plan[edge_count + 1] = access;
+        access = '{1'b1, 1'b1, 2'(n), 8'(200 + n), {$urandom, $urandom}};
+        z_plan[edge_count + 2] = access;
+        access = '{1'b1, 1'b0, 2'(n), 8'(200 + n), 64'd0};
+        y_plan[edge_count + 3] = access;
+        cycle();
+        cycle();
+        cycle();
+      end
+      repeat (4)
+        cycle();
+
       // reset in mid-traffic, then requests in the first cycle after it
       for (int n = 0; n < 20; n++) begin
         random_cycle(edge_count + 1);
