@@ -587,7 +587,8 @@ register, so that the port's wire to the west edge ends in flip-flops. After a
 fill is complete, the skid buffer takes at most two beats of the next block,
 which belong to the next fill, and ``s_axis_tready`` then stays low until a
 rotation starts that fill. A beat held in the skid buffer counts as accepted
-for the flush form of the rotation and for the block-open flag.
+for the flush form of the rotation and for the block-open flag. The sticky
+overflow bit rises when the first dropped beat leaves the skid buffer.
 
 Clocks, resets and modes
 ------------------------

@@ -58,6 +58,7 @@ module vpu_stream_in (
   logic         port_ready;
   logic         port_fire;
   logic         started;
+  logic         skid_ready;
   logic         entries_empty;
 
   vpu_skid #(
@@ -68,13 +69,15 @@ module vpu_stream_in (
     .hold     (bist_active),
     .in_data  ({s_axis_tlast, s_axis_tdata}),
     .in_valid (s_axis_tvalid),
-    .in_ready (s_axis_tready),
+    .in_ready (skid_ready),
     .out_data ({port_last, port_data}),
     .out_valid(port_valid),
     .out_ready(port_ready)
   );
 
-  assign port_fire = s_axis_tvalid && s_axis_tready;
+  // ready falls at the first reset edge, because the skid buffer is cleared there
+  assign s_axis_tready = skid_ready && !core_rst;
+  assign port_fire     = s_axis_tvalid && s_axis_tready;
 
   assign accept   = port_valid && port_ready;
   assign push     = accept && !discard && !dropping;

@@ -156,25 +156,35 @@ module stream_tb;
   logic [1:0]   model_set;
   int           model_count;
   bit           model_complete;
+  int           tail_count;
   bit           model_dropping;
   bit           model_discard;
   bit           model_open;
   bit           model_overflow;
-  int           model_last_len;
+  int           drop_followers;
   logic [128:0] expected [$];
   logic [127:0] fill_beats [$];
+  logic [128:0] next_beats [$];
   int           checked_beats;
   int           flushes;
   int           flush_races;
-  bit           accepted_last;
+  int           carried_beats;
   int           expected_fill_len;
   bit           check_fill_len;
 
+  // a complete fill reaches the set it was written in; a flush rotation keeps
+  // the current fill, so beats that came before it go to the new set
   task automatic model_rotate(input int length, input bit flush, input int result_set);
     logic [1:0] old_stream;
     logic [1:0] old_first;
     int         limited;
     limited = length > 512 ? 512 : length;
+    if (model_complete && !flush) begin
+      foreach (fill_beats[b]) begin
+        shadow[model_set][b] = fill_beats[b];
+        known[model_set][b]  = 1'b1;
+      end
+    end
     if (rotate_sets) begin
       old_stream = model_set;
       old_first  = map[0];
@@ -190,35 +200,53 @@ module stream_tb;
     end
     expected_fill_len = flush ? 0 : model_count;
     check_fill_len    = 1'b1;
-    if (model_complete) begin
+    if (model_complete && !flush) begin
+      fill_beats.delete();
       model_count    = 0;
       model_complete = 1'b0;
+      carried_beats += next_beats.size();
+
+      // beats taken past the complete fill start the next one
+      while (next_beats.size() > 0 && !model_complete) begin
+        logic [128:0] beat;
+        beat = next_beats.pop_front();
+        fill_beats.push_back(beat[127:0]);
+        model_count++;
+        model_complete = beat[128];
+      end
     end
   endtask
 
-  // a fill reaches the banks of the stream set it completes in, since a flush
-  // rotation takes the beats that came before it into the new set
+  // beats are attributed in port order: to the current fill until it is
+  // complete, then to the fills after it
   task automatic model_accept(input logic [127:0] data, input bit last);
+    bit ends;
+    if (model_overflow)
+      drop_followers++;
     if (model_discard) begin
       if (last)
         model_discard = 1'b0;
     end else if (model_dropping) begin
+      if (!model_overflow)
+        drop_followers = 0;
       model_overflow = 1'b1;
       if (last)
         model_dropping = 1'b0;
     end else begin
-      fill_beats.push_back(data);
-      model_count++;
-      if (last || model_count == 512) begin
-        model_complete = 1'b1;
-        model_last_len = model_count;
-        foreach (fill_beats[b]) begin
-          shadow[model_set][b] = fill_beats[b];
-          known[model_set][b]  = 1'b1;
-        end
-        fill_beats.delete();
+      tail_count++;
+      ends = last || tail_count == 512;
+      if (model_complete) begin
+        next_beats.push_back({ends, data});
+        if (next_beats.size() > 2)
+          fail($sformatf("%0d beats taken past a complete fill", next_beats.size()));
+      end else begin
+        fill_beats.push_back(data);
+        model_count++;
+        model_complete = ends;
       end
-      if (!last && model_count == 512)
+      if (ends)
+        tail_count = 0;
+      if (ends && !last)
         model_dropping = 1'b1;
     end
     model_open = !last;
@@ -228,10 +256,12 @@ module stream_tb;
     for (int b = 0; b < model_count; b++)
       known[model_set][b] = 1'b0;
     fill_beats.delete();
+    next_beats.delete();
     model_discard  = both ? 1'b0 : model_open;
     model_open     = both ? 1'b0 : model_open;
     model_count    = 0;
     model_complete = 1'b0;
+    tail_count     = 0;
     model_dropping = 1'b0;
     model_overflow = 1'b0;
     model_set      = 2'd3;
@@ -254,8 +284,14 @@ module stream_tb;
     end else begin
       if (block_open !== model_open)
         fail($sformatf("block_open %b, model %b", block_open, model_open));
-      if (overflow !== model_overflow)
-        fail($sformatf("overflow %b, model %b", overflow, model_overflow));
+
+      // a dropped beat may still wait in the skid buffer, but not once two
+      // later beats have been taken
+      if (overflow === 1'b1 && !model_overflow)
+        fail("overflow 1 without a dropped beat");
+      if (overflow !== 1'b1 && model_overflow && drop_followers >= 2)
+        fail($sformatf("overflow %b, %0d beats taken after the first dropped beat", overflow, drop_followers));
+
       if (fill_started !== (model_count != 0))
         fail($sformatf("fill_started %b, model count %0d", fill_started, model_count));
       if (fill_done && !model_complete)
@@ -286,11 +322,10 @@ module stream_tb;
       end
       if (overflow_clear)
         model_overflow = 1'b0;
-      if (rot_fire && rot_flush && (accepted_last || (s_axis_tvalid && s_axis_tready)))
+      if (rot_fire && rot_flush && (model_count != 0 || (s_axis_tvalid && s_axis_tready)))
         flush_races++;
       if (rot_fire && rot_flush)
         flushes++;
-      accepted_last = s_axis_tvalid && s_axis_tready;
       if (rot_fire)
         model_rotate(int'(rot_drain_beats), rot_flush, 2);
       stream_set <= model_set;
@@ -365,7 +400,7 @@ module stream_tb;
     if (!core_rst && !rot_fire && !rot_fire_next && drain_done && !bist_active) begin
       if (fill_done) begin
         decided       = 1'b1;
-        decided_beats = rotate_sets ? 10'($urandom_range(512)) : 10'(model_last_len);
+        decided_beats = rotate_sets ? 10'($urandom_range(512)) : 10'(model_count);
         rotations++;
       end else if (allow_flush && !fill_started && $urandom_range(99) < 10) begin
         decided       = 1'b1;
@@ -582,8 +617,11 @@ module stream_tb;
     check_banks();
     if (expected.size() != 0)
       fail($sformatf("%0d expected beats never left", expected.size()));
+    if (overflow !== model_overflow)
+      fail($sformatf("overflow %b at the end, model %b", overflow, model_overflow));
     $display("%s: %0d beats accepted, %0d beats checked, %0d rotations, %0d flushes, %0d with a beat arriving", test_name,
              accepted_beats, checked_beats, rotations, flushes, flush_races);
+    $display("%s: %0d beats taken past a complete fill", test_name, carried_beats);
     if (errors == 0)
       $display("BENCH PASS");
     else
