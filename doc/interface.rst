@@ -160,8 +160,10 @@ Stream input
 ------------
 
 A transfer takes place on a rising edge of ``clk`` with ``s_axis_tvalid`` and
-``s_axis_tready`` both high. ``s_axis_tready`` is low during a core reset and
-its synchronizer cycles, during BIST, and while the fill has to wait: for the
+``s_axis_tready`` both high. ``s_axis_tready`` is low from the first edge at
+which the core logic is in reset until the synchronizer cycles after the reset
+are over, from the second edge after ``mbist_start`` rises (or after the BIST
+command reaches the core) until BIST ends, and while the fill has to wait: for the
 drain to read a beat, or for a rotation after a complete fill. The port's skid
 buffer holds up to two beats beyond those written, so after a complete fill at
 most two beats of the next block are taken before ``s_axis_tready`` falls.
@@ -242,8 +244,8 @@ a host addresses the n-th engine downstream with a hop count of n.
    * - 3
      - unknown address, or a write to a read-only register
 
-``ring_in_ready`` is low while the ring logic is in reset, including its
-synchronizer cycles, while a frame waits in the buffer that ``ring_out`` has
+``ring_in_ready`` is low from the first ``ring_clk`` edge at which the ring
+logic is in reset, through its synchronizer cycles, while a frame waits in the buffer that ``ring_out`` has
 not taken, and while the node's own command is pending in the core.
 
 Registers

@@ -91,7 +91,12 @@ module vpu_ring_node (
   logic        data_accept;
   logic        taking_beats;
 
+  logic        ready_register;
+
   assign accept       = ring_in_valid && ring_in_ready;
+
+  // ready falls at the first reset edge, because the node is cleared there
+  assign ring_in_ready = ready_register && !rst;
   assign hop          = ring_in_data[31:24];
   assign serve        = ring_in_sof && hop == 8'd1;
   assign pop          = ring_out_valid && ring_out_ready;
@@ -312,9 +317,9 @@ module vpu_ring_node (
 
   always_ff @(posedge ring_clk) begin
     if (rst)
-      ring_in_ready <= 1'b0;
+      ready_register <= 1'b0;
     else
-      ring_in_ready <= taking_beats && !skid_valid_next;
+      ready_register <= taking_beats && !skid_valid_next;
   end
 
 endmodule

@@ -75,8 +75,9 @@ module vpu_stream_in (
     .out_ready(port_ready)
   );
 
-  // ready falls at the first reset edge, because the skid buffer is cleared there
-  assign s_axis_tready = skid_ready && !core_rst;
+  // ready falls at the first reset edge, because the skid buffer is cleared
+  // there, and as soon as BIST is requested
+  assign s_axis_tready = skid_ready && !core_rst && !bist_active;
   assign port_fire     = s_axis_tvalid && s_axis_tready;
 
   assign accept   = port_valid && port_ready;
