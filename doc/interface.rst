@@ -156,14 +156,24 @@ Top-level ports
      - south
      - some macro failed
 
+Reset and port timing
+---------------------
+
+A reset input reaches the logic through a two-flop synchronizer and the hold
+register of the reset control, so the logic is in reset from the third edge of
+its clock at which the reset input is sampled low, and its ports are closed
+from the fourth such edge. After the reset input rises, the ports stay closed
+for at least two more edges. A bench must therefore hold a reset low for at
+least four edges, and judge a port's quiet state from the fourth edge on.
+
 Stream input
 ------------
 
 A transfer takes place on a rising edge of ``clk`` with ``s_axis_tvalid`` and
 ``s_axis_tready`` both high. ``s_axis_tready`` is low from the first edge at
 which the core logic is in reset until the synchronizer cycles after the reset
-are over, from the second edge after ``mbist_start`` rises (or after the BIST
-command reaches the core) until BIST ends, and while the fill has to wait: for the
+are over, from the fourth edge at which ``mbist_start`` is sampled high (or
+once the BIST command reaches the core) until BIST ends, and while the fill has to wait: for the
 drain to read a beat, or for a rotation after a complete fill. The port's skid
 buffer holds up to two beats beyond those written, so after a complete fill at
 most two beats of the next block are taken before ``s_axis_tready`` falls.

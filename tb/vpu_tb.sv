@@ -42,32 +42,64 @@ module vpu_tb;
   logic         reset_near;
   logic         ring_reset_near;
 
+  // inputs reach the design 20 ps after the bench changes them, so that a clock
+  // that passes through buffers in a netlist never samples a value set at its own edge
+  wire rst_n_pin;
+  wire [127:0] s_axis_tdata_pin;
+  wire s_axis_tvalid_pin;
+  wire s_axis_tlast_pin;
+  wire m_axis_tready_pin;
+  wire ring_rst_n_pin;
+  wire ring_in_valid_pin;
+  wire ring_in_sof_pin;
+  wire [31:0] ring_in_data_pin;
+  wire ring_out_ready_pin;
+  wire test_mode_pin;
+  wire scan_en_pin;
+  wire [10:0] scan_in_pin;
+  wire mbist_start_pin;
+
+  assign #0.02 rst_n_pin = rst_n;
+  assign #0.02 s_axis_tdata_pin = s_axis_tdata;
+  assign #0.02 s_axis_tvalid_pin = s_axis_tvalid;
+  assign #0.02 s_axis_tlast_pin = s_axis_tlast;
+  assign #0.02 m_axis_tready_pin = m_axis_tready;
+  assign #0.02 ring_rst_n_pin = ring_rst_n;
+  assign #0.02 ring_in_valid_pin = ring_in_valid;
+  assign #0.02 ring_in_sof_pin = ring_in_sof;
+  assign #0.02 ring_in_data_pin = ring_in_data;
+  assign #0.02 ring_out_ready_pin = ring_out_ready;
+  assign #0.02 test_mode_pin = test_mode;
+  assign #0.02 scan_en_pin = scan_en;
+  assign #0.02 scan_in_pin = scan_in;
+  assign #0.02 mbist_start_pin = mbist_start;
+
   vpu dut (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .s_axis_tdata   (s_axis_tdata),
-    .s_axis_tvalid  (s_axis_tvalid),
-    .s_axis_tlast   (s_axis_tlast),
+    .rst_n          (rst_n_pin),
+    .s_axis_tdata   (s_axis_tdata_pin),
+    .s_axis_tvalid  (s_axis_tvalid_pin),
+    .s_axis_tlast   (s_axis_tlast_pin),
     .s_axis_tready  (s_axis_tready),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),
     .m_axis_tlast   (m_axis_tlast),
-    .m_axis_tready  (m_axis_tready),
+    .m_axis_tready  (m_axis_tready_pin),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_valid  (ring_in_valid),
+    .ring_rst_n     (ring_rst_n_pin),
+    .ring_in_valid  (ring_in_valid_pin),
     .ring_in_ready  (ring_in_ready),
-    .ring_in_sof    (ring_in_sof),
-    .ring_in_data   (ring_in_data),
+    .ring_in_sof    (ring_in_sof_pin),
+    .ring_in_data   (ring_in_data_pin),
     .ring_out_valid (ring_out_valid),
-    .ring_out_ready (ring_out_ready),
+    .ring_out_ready (ring_out_ready_pin),
     .ring_out_sof   (ring_out_sof),
     .ring_out_data  (ring_out_data),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
+    .test_mode      (test_mode_pin),
+    .scan_en        (scan_en_pin),
+    .scan_in        (scan_in_pin),
     .scan_out       (scan_out),
-    .mbist_start    (mbist_start),
+    .mbist_start    (mbist_start_pin),
     .mbist_done     (mbist_done),
     .mbist_fail     (mbist_fail)
   );
@@ -176,8 +208,8 @@ module vpu_tb;
     return {random_word(), random_word(), random_word(), random_word()};
   endfunction
 
-  // reset windows: the ports may still move for three edges after a reset is asserted, since it
-  // passes a two-flop synchronizer, and must stay quiet for two edges after it ends; only the runs
+  // reset windows: the ports may still move for four edges after a reset is asserted, since it
+  // passes a two-flop synchronizer and the hold register, and must stay quiet for two edges after it ends; only the runs
   // about resets, the ring and BIST watch them, so that the other runs judge function alone
   bit          watch_ports = 1'b0;
   int unsigned core_low_edges = 0;
@@ -197,7 +229,7 @@ module vpu_tb;
     end else begin
       core_high_edges++;
     end
-    if (watch_ports && !rst_n && core_low_edges >= 4) begin
+    if (watch_ports && !rst_n && core_low_edges >= 5) begin
       if (s_axis_tready)
         error($sformatf("s_axis_tready is high at clk edge %0d with rst_n low", core_low_edges));
       if (m_axis_tvalid)
@@ -224,7 +256,7 @@ module vpu_tb;
     end else begin
       ring_high_edges++;
     end
-    if (watch_ports && !ring_rst_n && ring_low_edges >= 4 && ring_in_ready)
+    if (watch_ports && !ring_rst_n && ring_low_edges >= 5 && ring_in_ready)
       error($sformatf("ring_in_ready is high at ring_clk edge %0d with ring_rst_n low", ring_low_edges));
     if (watch_ports && ring_rst_n && ring_low_edges >= 4 && ring_high_edges <= 2 && ring_in_ready)
       error($sformatf("ring_in_ready is high at ring_clk edge %0d after ring_rst_n rose", ring_high_edges));
@@ -1538,10 +1570,9 @@ module vpu_tb;
       error("mbist_done or mbist_fail high before any BIST");
     @(posedge clk);
     mbist_start <= 1'b1;
-    repeat (3)
+    repeat (4)
       @(posedge clk);
     bist_window = 1'b1;
-    @(posedge clk);
     mbist_start <= 1'b0;
     status_expect_masked(STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_RUNNING | STATUS_HALTED,
                          STATUS_BIST_BUSY | STATUS_HALTED, "during BIST");
