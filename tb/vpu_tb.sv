@@ -1562,6 +1562,25 @@ module vpu_tb;
     mbist_start <= 1'b0;
   endtask
 
+  // march c- ends on reads of zero, so every macro holds zeros afterwards
+  task automatic bist_leaves_zeros();
+    logic [31:0] words [$];
+    ring_write(REG_PROG_ADDR, 32'd7, ANSWER_DONE);
+    repeat (4)
+      ring_expect(REG_PROG_DATA, 32'h0, "program memory after BIST");
+    ring_write(REG_TABLE_ADDR, 32'd200, ANSWER_DONE);
+    repeat (8)
+      ring_expect(REG_TABLE_DATA, 32'h0, "table after BIST");
+    words.push_back(rot(1, 1'b1, 4));
+    words.push_back(32'h1000_0000);
+    load_words(0, words);
+    ring_write(REG_START_PC, 32'd0, ANSWER_DONE);
+    for (int n = 0; n < 4; n++)
+      u_sink.expected.push_back({n == 3, 128'h0});
+    ring_write(REG_CTRL, CTRL_START, ANSWER_DONE);
+    echo_drain(4000);
+  endtask
+
   task automatic bist_runs();
     int unsigned errors_before;
     errors_before = all_errors();
@@ -1577,6 +1596,7 @@ module vpu_tb;
     status_expect_masked(STATUS_BIST_BUSY | STATUS_BIST_DONE | STATUS_RUNNING | STATUS_HALTED,
                          STATUS_BIST_BUSY | STATUS_HALTED, "during BIST");
     wait_bist_done("BIST by mbist_start");
+    bist_leaves_zeros();
     end_check(errors_before);
 
     errors_before = all_errors();
