@@ -372,6 +372,24 @@ word ``k`` holding entry ``k``. A refused row write or read leaves the macro,
 the row address and the counter unchanged, and the staging words written so
 far remain.
 
+Register bits above a field read as zero, so ``START_PC`` written with
+0xFFFF_FD55 reads 0x155. A read of the write-only ``CTRL`` returns zero with
+status 0. A read that is not done (status 1, 2 or 3) returns zero data, and a
+write always returns its data beat. Address bits 15:5 must be zero, else the
+answer has status 3. An answer keeps the write bit, the reserved bits and the
+address of its request, and frames leave a node in the order in which they
+arrived. A beat without ``sof`` where a header is expected is forwarded
+unchanged. ``CYCLES``, the accumulators, ``ACC_INDEX``, ``FILL_LEN`` and
+``BIST_FAIL`` read zero after a reset of both domains. ``STATUS`` bit 1 is set
+when the sequencer is halted with no write outstanding.
+
+A ``CTRL`` write with several bits acts in this order: clear and halt, then
+the BIST start, then the start one cycle later. A start in the same write as an
+accepted BIST start is refused, and the answer has status 2 if any requested
+action is refused. A BIST start while BIST runs is refused with error code 5.
+Error codes 5 and 6 are recorded only while no error is held, and a program
+error replaces them.
+
 The start command loads the program counter from ``START_PC``. A start while
 the sequencer runs, or during BIST, is refused. A halt command while halted
 does nothing. A clear command clears the error code and the overflow bit.

@@ -450,6 +450,9 @@ When a ``Z`` generator repeats an address, the same word is written again and
 the last write stands. The ``MAX`` index is the element's position in the
 vector, not its address.
 
+A ``VOP`` waits for the count of its Y set even when its operation reads no
+Y, so that every instruction obeys one rule.
+
 Sequencer states
 ~~~~~~~~~~~~~~~~
 
@@ -457,6 +460,8 @@ After reset the sequencer is halted. A start command over the ring loads the
 program counter from ``START_PC`` and starts fetching. ``HALT``, a halt
 command or an error stops fetching. A halt command takes effect at the next
 instruction boundary, after the current instruction has issued its last group.
+A ``VOP`` or a ``ROT`` that is still waiting when a halt command arrives does
+not start.
 
 Errors
 ~~~~~~
@@ -485,6 +490,16 @@ recorded the same way but leave a running program running.
      - BIST start refused
    * - 6
      - program or table load refused
+
+Slice results
+~~~~~~~~~~~~~
+
+``res_data`` is zero for invalid lanes and for ``LOOKUP``, ``SUM`` and
+``MAX``, and its imaginary half is zero for a real Z type. The reduction
+partial is zero while ``red_valid`` is low; for ``MAX`` ``red_im`` is zero, and
+a tie between the slice's lanes goes to lane 0. The read registers
+(``rd_x_data``, ``rd_y_data``, ``strm_rdata``) load only on a read and hold
+otherwise.
 
 Operand trip
 ------------
