@@ -1,0 +1,18 @@
+include flow/Makefile
+
+SIGNOFF_JOBS ?= 8
+CI_DIR ?= build/ci
+
+.PHONY: ci ci_function ci_early
+
+# the test command: function checks at both levels, the slice through global
+# placement with its own checks, and the early sign-off run of each level
+ci: ci_function ci_flow ci_early
+
+ci_function:
+	signoff run signoff/vpu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vpu_slice_function
+	signoff run signoff/vpu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vpu_function
+
+ci_early: $(SLICE_DIR)/4_global.odb $(TOP_DIR)/synth.v
+	signoff run signoff/vpu_slice.toml --early $(SLICE_DIR)/4_global.odb --out $(CI_DIR)/vpu_slice_early
+	signoff run signoff/vpu.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/vpu_early

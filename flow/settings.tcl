@@ -1,0 +1,108 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set vt_flavors {LVT RVT SLVT}
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_256x256}
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+
+proc cell_libs {corner {flavors {}}} {
+  global lib_dir vt_flavors
+  if {$flavors eq ""} {
+    set flavors $vt_flavors
+  }
+  set files {}
+  foreach vt $flavors {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# the fakeram views are typical only, so every corner reads the same file
+proc sram_libs {} {
+  global lib_dir sram_masters
+  set files {}
+  foreach master $sram_masters {
+    lappend files $lib_dir/$master.lib
+  }
+  return $files
+}
+
+proc sram_lefs {} {
+  global lef_dir sram_masters
+  set files {}
+  foreach master $sram_masters {
+    lappend files $lef_dir/$master.lef
+  }
+  return $files
+}
+
+# synthesis: RVT has LVT's areas and is slower, so ABC is offered only LVT and SLVT
+set synth_corner SS
+set synth_flavors {LVT SLVT}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set pass_buffer {BUFx2_ASAP7_75t_L A Y}
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.9
+
+# ABC sees no wires, derates, uncertainty or scan flops, so it aims well inside the period
+set abc_delay_fraction 0.7
+
+# delay-oriented mapping with choices, then buffering and sizing against the target
+set abc_script {
+  strash
+  dch -f
+  map {D}
+  topo
+  stime -c
+  buffer -c
+  upsize -c {D}
+  dnsize -c {D}
+}
+
+# floorplan
+set utilization(vpu_slice) 0.54
+set aspect(vpu_slice) 2.0
+set core_margin(vpu_slice) 1.08
+set macro_halo(vpu_slice) 2.16
+set pin_layer(vpu_slice) M5
+set aspect(vpu) 2.5
+set core_margin(vpu) 2.16
+set macro_halo(vpu) 2.16
+set channel(vpu) 12.0
+set strip_height(vpu) 56.0
+set pin_layer_vertical(vpu) M5
+set pin_layer_horizontal(vpu) M4
+
+# placement growth over the synthesized cells: scan flops, taps, repair buffers
+set placed_growth 1.10
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# routing layers
+set top_routing_layer(vpu_slice) M6
+set top_routing_layer(vpu) M7
+
+# placement
+set placement_density(vpu_slice) 0.60
+set placement_density(vpu) 0.60
+
+# reports
+set slvt_limit 0.35
+set picture_width(vpu_slice) 360
+set picture_width(vpu) 900
