@@ -627,8 +627,25 @@ Clocks, resets and modes
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Setup is
 timed at SS (0.63 V, 100 C), hold at SS and FF, with 5% derates on cells and
 nets and 10% on the SRAMs, whose views are typical only. In ``shift``,
-``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0, and the BIST
+``scan_en`` and ``test_mode`` are 1 and both reset inputs are held high, as
+usual while chains shift, because ``test_mode`` passes a reset input straight
+to the logic. In ``func`` ``scan_en`` and ``test_mode`` are 0, and the BIST
 engines run at the functional clock.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice port is registered on the slice side, so the slice's share of a
+port path is only its pin, wire and buffers to or from the register. The top's
+share is a strip register, its logic and up to about 330 um of wire. The
+slice's constraints give the top at least half the period at every port and
+more where the top's placed paths need it: 50% for ``bank_`` and ``ctl_``
+inputs (the top's paths measured 333 and 378 ps), 70% for ``lane_`` (566 ps),
+80% for the ``strm_`` inputs (632 ps from the stream input at the west end to
+the far slice), 50% for ``rd_``, ``res_`` and ``strm_rdata`` outputs (up to
+332 ps), and 80% for ``red_`` (669 ps to the tree at the strip's centre).
+These figures come from the top placed with the slice's abstract before the
+clock tree, so they are estimates.
 
 Both resets are active low and synchronous to their own clock, and each passes
 through a two-flop reset synchronizer in its domain that ``test_mode``

@@ -110,3 +110,8 @@ top_check: $(TOP_DIR)/4_place.odb
 ci_flow: $(SLICE_DIR)/4_global.odb
 	env $(SLICE_ENV) $(OPENROAD) -exit -no_init flow/ci_checks.tcl
 	env $(SLICE_ENV) CHECK_DB=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# trial global route of a placed level, with its congestion map
+top_route_trial: $(TOP_DIR)/5_route_trial.png
+$(TOP_DIR)/5_route_trial.png: $(TOP_DIR)/4_place.odb flow/route_trial.tcl $(TOP_COMMON)
+	$(call openroad_stage,$(TOP_ENV),flow/route_trial.tcl,$@)

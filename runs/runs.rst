@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that reached a stage. Slack is at SS with the full SDC
+(derates, uncertainty), ideal clocks before the clock tree, in ps. Area is the
+report's cell area: logic, taps, endcaps and decap, without macros. From T3 on
+the top fills its channels with decap, which makes most of its area. Records of the runs that
+decided something are linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - ``vpu_slice``
+     - 20cddc0, flow draft
+     - placement
+     - -168.9
+     - -2,850
+     - +11.6
+     - not run
+     - not run
+     - 2,576
+     - :doc:`slice_synthesis`
+   * - S2
+     - ``vpu_slice``
+     - 2108920, flow draft
+     - placement
+     - +4.4
+     - 0
+     - +11.5
+     - not run
+     - not run
+     - 2,552
+     - :doc:`slice_synthesis`
+   * - S3
+     - ``vpu_slice``
+     - 81391ed
+     - placement
+     - +19.2
+     - 0
+     - +11.4
+     - not run
+     - not run
+     - 2,557
+     - :doc:`slice_synthesis`
+   * - T1
+     - ``vpu``
+     - 20cddc0, flow draft
+     - placement
+     - -106.3
+     - -1,571
+     - +14.5
+     - not run
+     - not run
+     - 4,053
+     - :doc:`top_stream_input`
+   * - T2
+     - ``vpu``
+     - ed78e61, flow draft
+     - placement
+     - +0.6
+     - 0
+     - +21.3
+     - not run
+     - not run
+     - 4,290
+     - :doc:`top_stream_input`
+   * - T3
+     - ``vpu``
+     - 81391ed
+     - placement, trial global route
+     - +3.9
+     - 0
+     - +18.1
+     - 0
+     - not run
+     - 7,379
+     - :doc:`top_global_route`
+   * - F1
+     - both
+     - 961cfb3
+     - function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function_checks`
