@@ -16,3 +16,8 @@ ci_function:
 ci_early: $(SLICE_DIR)/4_global.odb $(TOP_DIR)/synth.v
 	signoff run signoff/vpu_slice.toml --early $(SLICE_DIR)/4_global.odb --out $(CI_DIR)/vpu_slice_early
 	signoff run signoff/vpu.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/vpu_early
+
+# four-state reset simulation of the top in Icarus
+.PHONY: reset_x
+reset_x:
+	bash scripts/reset_x.sh
