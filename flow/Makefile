@@ -36,7 +36,7 @@ define yosys_stage
 	echo "$(notdir $(3)) $$(( $$(date +%s) - start )) s" >> $(dir $(3))runtimes.txt
 endef
 
-.PHONY: slice_synth slice_place slice_abstract slice_check top_synth top_place top_check ci_flow
+.PHONY: slice_synth slice_place slice_abstract slice_check slice_cts top_synth top_place top_check ci_flow
 
 # slice
 slice_synth: $(SLICE_DIR)/synth.v
@@ -75,6 +75,14 @@ $(SLICE_DIR)/vpu_slice_%.lib: $(SLICE_DIR)/4_place.odb flow/abstract_lib.tcl $(S
 
 slice_check: $(SLICE_DIR)/4_place.odb
 	env $(SLICE_ENV) CHECK_DB=$< $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+slice_cts: $(SLICE_DIR)/5_cts_summary.txt
+
+# the stage writes its summary and reports after the database
+$(SLICE_DIR)/5_cts_summary.txt: $(SLICE_DIR)/5_cts.odb
+
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/4_place.odb flow/cts.tcl $(SLICE_COMMON)
+	$(call openroad_stage,$(SLICE_ENV),flow/cts.tcl,$@)
 
 # top, with the slice as a hardened block
 top_synth: $(TOP_DIR)/synth.v

@@ -54,6 +54,17 @@ decided something are linked in the last column.
      - not run
      - 2,557
      - :doc:`slice_synthesis`
+   * - S4
+     - ``vpu_slice``
+     - 81391ed, trial stage
+     - clock tree
+     - -0.5
+     - -0.7
+     - +19.2 (SS), -22.9 (FF)
+     - not run
+     - not run
+     - not read
+     - :doc:`slice_clock_tree`
    * - T1
      - ``vpu``
      - 20cddc0, flow draft
