@@ -21,11 +21,14 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 The design is **not signed off**. The RTL, the reference model, the testbench
 and both levels up to placement are complete: the function checks pass at
-both levels, and both levels are placed at 909 ps with positive setup and
-hold slack at SS before the clock tree. Open are scan stitching, the clock
-trees, routing, GDS, the hand-off views after routing, the power and IR-drop
-analysis, and the full sign-off run in both modes at SS and FF. The RTL is not
-frozen yet.
+both levels, both levels are placed at 909 ps with positive setup and hold
+slack at SS before the clock tree, and the four-state reset simulation
+(`make reset_x`) passes. A first clock-tree stage of the slice (run S4) misses
+setup by 0.5 ps at SS and hold by 22.9 ps at FF at the SRAM inputs. Open are
+scan stitching, the clock trees that meet both corners, routing, GDS, the
+hand-off views after routing, the power and IR-drop analysis, the scan shift
+simulation, flat timing across the levels, and the full sign-off run in both
+modes at SS and FF. The RTL is not frozen yet.
 
 The figures below come from the runs named in the last column, recorded in
 `runs/runs.rst`; the RTL and the flow are those of commit 81391ed, and the
@@ -47,7 +50,8 @@ function checks ran on commit 961cfb3, whose RTL is the same.
 | channels at most 12 um | 11.66 um | T3 |
 | SLVT at most 35% of cells | slice 0.9%, top 4.1% | S3, T3 |
 | slice M1 to M6, top M1 to M7 | flow settings and placed pins held by the floorplan check; no wires yet | S3, T3 |
-| top global route | overflow 0 (trial) | T3 |
+| top global route | overflow 0 (trial); the strip's centre near capacity | T3 |
+| slice after its clock tree (trial) | SS setup -0.5 ps, SS hold +19.2 ps, FF hold -22.9 ps | S4 |
 | static IR drop 0.4% (slice) and 2.0% (top) at peak | not run | |
 | coverage 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.2% | F1 |
 | mutants 85% of all, 70% of control | slice 86.7% and 80%, top 86.7% and 95% | F1 |
@@ -81,6 +85,8 @@ floorplan and scan targets of `scripts/check_floorplan.tcl`), and
     make top_place                    # the top with the slice's abstract
     make top_route_trial              # the top's trial global route and congestion map
     make slice_check top_check        # floorplan and scan targets
+    make slice_cts                    # the slice's clock tree (trial stage)
+    make reset_x                      # four-state reset simulation of the top
 
 Each stage writes a checkpoint database under `build/vpu_slice/` or
 `build/vpu/`, with its log and a line in `runtimes.txt`. `NUM_THREADS`
