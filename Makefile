@@ -6,8 +6,9 @@ CI_DIR ?= build/ci
 .PHONY: ci ci_function ci_early
 
 # the test command: function checks at both levels, the slice through global
-# placement with its own checks, and the early sign-off run of each level
-ci: ci_function ci_flow ci_early
+# placement with its own checks, the early sign-off run of each level and the
+# four-state reset simulation
+ci: ci_function ci_flow ci_early reset_x
 
 ci_function:
 	signoff run signoff/vpu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/vpu_slice_function

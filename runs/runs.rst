@@ -109,3 +109,35 @@ decided something are linked in the last column.
      -
      -
      - :doc:`function_checks`
+
+Cell counts
+-----------
+
+The first synthesis of each level, with the flow's script of the time, gave
+these counts against the plan's estimates. ``LANES_PER_SLICE`` stays at 2,
+because the slice is far below the 40,000 cells at which the plan would lower
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Synthesis of S3 and T3
+     - Largest modules at S3 and T3
+   * - ``vpu_slice``
+     - 27,000
+     - 20,146 (commit 2108920)
+     - 20,142, with 1,715 flops and 4.0% SLVT
+     - ``vpu_cmul`` 6,220 (x2), ``vpu_slice_reduce`` 616, ``vpu_march`` 478
+   * - ``vpu``
+     - 18,000
+     - 25,887 (commit 20cddc0, slice as a black box)
+     - 27,083, with 5,106 flops and 7.7% SLVT
+     - ``vpu_out_fifo`` 2,555, ``vpu_reduce`` 1,915, ``vpu_wrxbar`` 1,900,
+       ``vpu_seq`` 1,866
+
+The top is about half again its estimate, mostly storage: the output FIFO, the
+skid buffers, the staging rows of the ring and the trip pipeline's flops. The
+locked size limit of the top (1.5 times 36,000 logic cells) is far away.
