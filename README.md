@@ -76,8 +76,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on
 `signoff/vpu_slice.toml` and `signoff/vpu.toml`, the slice flow through
 global placement with its own checks (`make ci_flow`: unconstrained endpoints,
 constraints that match nothing, illegal macros, unconnected supplies, and the
-floorplan and scan targets of `scripts/check_floorplan.tcl`), and
-`signoff run --early` on each level. `.ci/run` calls it.
+floorplan and scan targets of `scripts/check_floorplan.tcl`),
+`signoff run --early` on each level, and the four-state reset simulation.
+`.ci/run` calls it; it took 12 minutes on 15 cores before the reset
+simulation joined it.
 
 ## Building
 
