@@ -1,0 +1,45 @@
+Own checks seen failing
+=======================
+
+Each check that the project writes was run once on a bad input, as follows.
+The bad inputs were scratch copies in the build folder and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scripts/check_floorplan.tcl``
+     - the placed slice with one bank turned to R180
+     - ``FAIL orientation R180, expected MY``, exit 1
+   * - ``flow/ci_checks.tcl``
+     - an SDC naming a port that does not exist
+     - ``FAIL sdc: [WARNING STA-0366] port 'no_such_port' not found``, exit 1
+   * - ``scripts/reset_x.sh``
+     - the RTL with the output FIFO's reset of ``m_axis_tvalid`` and
+       ``m_axis_tlast`` removed
+     - ``RESET_X FAIL 3882 errors``, exit 1; also a missing tool, a missing
+       file and a compile error, each ``RESET_X FAIL``, exit 1
+   * - ``tb/vpu_tb.sv``
+     - copies of the design with a flipped data bit, a dropped ``tlast``,
+       ready high during reset, a changed write answer on the ring, and
+       ``mbist_fail`` raised
+     - each run failed with ``BENCH FAIL``
+   * - ``tests/unit/periph/stream_tb.sv``
+     - ten mutated copies of the stream RTL (among them ``fill_started``
+       ignoring the skid buffer, no discard after a core reset, the fill
+       ending at 511 beats)
+     - each failed at least one of seeds 1 to 3
+   * - ``tests/unit/slice/``
+     - eight planted faults in the slice RTL
+     - eight caught
+   * - ``model/test_model.py``
+     - eight faults planted in a copy of the model (rounding, tie rule, zero
+       bit, map, lookup index, skip, beat order)
+     - each caught
+
+A weakness found this way: ``scripts/reset_x.sh`` passed a copy in which the
+ring node's ready register lost its reset, because the register's next value
+is already known during the reset. The reset simulation finds only resets
+whose loss leaves an unknown value at an output.
