@@ -123,3 +123,5 @@ ci_flow: $(SLICE_DIR)/4_global.odb
 top_route_trial: $(TOP_DIR)/5_route_trial.png
 $(TOP_DIR)/5_route_trial.png: $(TOP_DIR)/4_place.odb flow/route_trial.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV),flow/route_trial.tcl,$@)
+
+include flow/scan.mk

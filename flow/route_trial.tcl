@@ -14,5 +14,5 @@ global_route -congestion_report_file $out/5_route_trial_congestion.rpt -allow_co
 # the congestion map over the placement, for the strip's height
 save_image -width 900 \
   -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Heat Maps/Routing Congestion} true \
+  -display_option {{Heat Maps/Routing Congestion} true} \
   $out/5_route_trial.png
