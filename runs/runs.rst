@@ -65,6 +65,17 @@ decided something are linked in the last column.
      - not run
      - not read
      - :doc:`slice_clock_tree`
+   * - S5
+     - ``vpu_slice``
+     - 73de989, trial stage
+     - scan stitching
+     - +11.9
+     - 0
+     - -3.7
+     - not run
+     - not run
+     - not read
+     - :doc:`slice_scan`
    * - T1
      - ``vpu``
      - 20cddc0, flow draft
