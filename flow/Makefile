@@ -81,7 +81,7 @@ slice_cts: $(SLICE_DIR)/5_cts_summary.txt
 # the stage writes its summary and reports after the database
 $(SLICE_DIR)/5_cts_summary.txt: $(SLICE_DIR)/5_cts.odb
 
-$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/4_place.odb flow/cts.tcl $(SLICE_COMMON)
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/4_scan.odb flow/cts.tcl $(SLICE_COMMON)
 	$(call openroad_stage,$(SLICE_ENV),flow/cts.tcl,$@)
 
 # top, with the slice as a hardened block
@@ -125,3 +125,4 @@ $(TOP_DIR)/5_route_trial.png: $(TOP_DIR)/4_place.odb flow/route_trial.tcl $(TOP_
 	$(call openroad_stage,$(TOP_ENV),flow/route_trial.tcl,$@)
 
 include flow/scan.mk
+include flow/route.mk

@@ -1,4 +1,4 @@
-set input_db $::env(LEVEL_DIR)/4_place.odb
+set input_db $::env(LEVEL_DIR)/4_scan.odb
 source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
