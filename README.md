@@ -23,9 +23,12 @@ The design is **not signed off**. The RTL, the reference model, the testbench
 and both levels up to placement are complete: the function checks pass at
 both levels, both levels are placed at 909 ps with positive setup and hold
 slack at SS before the clock tree, and the four-state reset simulation
-(`make reset_x`) passes. A first clock-tree stage of the slice (run S4) misses
-setup by 0.5 ps at SS and hold by 22.9 ps at FF at the SRAM inputs. Open are
-scan stitching, the clock trees that meet both corners, routing, GDS, the
+(`make reset_x`) passes. The slice's scan chains are stitched (run S5, two
+chains of 857 and 858 flops), and a first clock-tree stage of the slice (run
+S4) misses setup by 0.5 ps at SS and hold by 22.9 ps at FF at the SRAM
+inputs. Open are the top's chains, the clock trees that meet both corners,
+routing (the slice's first detailed route reached zero violations but the
+stage did not run to its end), GDS, the
 hand-off views after routing, the power and IR-drop analysis, the scan shift
 simulation, flat timing across the levels, and the full sign-off run in both
 modes at SS and FF. The RTL is not frozen yet.
@@ -87,7 +90,9 @@ simulation joined it.
     make top_place                    # the top with the slice's abstract
     make top_route_trial              # the top's trial global route and congestion map
     make slice_check top_check        # floorplan and scan targets
+    make slice_scan slice_scan_check  # the slice's scan chains and their trace
     make slice_cts                    # the slice's clock tree (trial stage)
+    make slice_route                  # the slice's routing (trial stage)
     make reset_x                      # four-state reset simulation of the top
 
 Each stage writes a checkpoint database under `build/vpu_slice/` or
