@@ -76,6 +76,17 @@ decided something are linked in the last column.
      - not run
      - not read
      - :doc:`slice_scan`
+   * - S6
+     - ``vpu_slice``
+     - d8d851f, trial stage
+     - clock tree on the stitched chains
+     - +1.2
+     - 0
+     - +15.8 (SS)
+     - not run
+     - not run
+     - not read
+     - :doc:`slice_clock_tree`
    * - T1
      - ``vpu``
      - 20cddc0, flow draft

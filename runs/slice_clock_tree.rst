@@ -42,3 +42,39 @@ the 189 ps between the clock gates' own tree (126 ps) and the registers, and
 the scan enable, which breaks the slew limit at 1,729 pins because its case
 value keeps ``repair_design`` away from it. The stage is a trial; the top has
 no clock tree yet.
+
+S6: the tree on the stitched chains
+-----------------------------------
+
+S6 ran the same stage on the scan-stitched database of S5 (commit d8d851f),
+with eight threads. Hold repair now also covers the scan inputs, which took
+851 hold buffers against 610.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, propagated clocks
+     - S4
+     - S6
+   * - setup WNS / TNS
+     - -0.5 / -0.7 ps
+     - +1.2 / 0 ps
+   * - hold WNS
+     - +19.2 ps
+     - +15.8 ps
+   * - register clock latency, mean (min to max)
+     - 270.0 (231.1 to 295.0) ps
+     - 266.6 (231.9 to 294.7) ps
+   * - SRAM clock latency
+     - 320.5 to 351.6 ps
+     - 319.4 to 352.5 ps
+   * - hold buffers
+     - 610
+     - 851
+   * - cells, utilization
+     - 22,790, 53.7%
+     - 23,033, 53.9%
+
+The SRAMs are still clocked 50 to 80 ps after the registers, so the FF hold
+miss at their inputs found in S4 is expected to remain; it was not checked
+again on S6.
