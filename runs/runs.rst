@@ -87,6 +87,17 @@ decided something are linked in the last column.
      - not run
      - not read
      - :doc:`slice_clock_tree`
+   * - S7
+     - ``vpu_slice``
+     - d8d851f, trial stage
+     - detailed route, extraction
+     - -26.7
+     - -340.6
+     - +12.7 (SS)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`slice_route`
    * - T1
      - ``vpu``
      - 20cddc0, flow draft

@@ -26,9 +26,9 @@ slack at SS before the clock tree, and the four-state reset simulation
 (`make reset_x`) passes. The slice's scan chains are stitched (run S5, two
 chains of 857 and 858 flops), and a first clock-tree stage of the slice (run
 S4) misses setup by 0.5 ps at SS and hold by 22.9 ps at FF at the SRAM
-inputs. Open are the top's chains, the clock trees that meet both corners,
-routing (the slice's first detailed route reached zero violations but the
-stage did not run to its end), GDS, the
+inputs. The slice routes with no router violations (run S7) and misses setup
+by 26.7 ps after extraction at SS. Open are the top's chains, the clock trees
+and routing that meet both corners at both levels, GDS, the
 hand-off views after routing, the power and IR-drop analysis, the scan shift
 simulation, flat timing across the levels, and the full sign-off run in both
 modes at SS and FF. The RTL is not frozen yet.
@@ -55,6 +55,7 @@ function checks ran on commit 961cfb3, whose RTL is the same.
 | slice M1 to M6, top M1 to M7 | flow settings and placed pins held by the floorplan check; no wires yet | S3, T3 |
 | top global route | overflow 0 (trial); the strip's centre near capacity | T3 |
 | slice after its clock tree (trial) | SS setup -0.5 ps, SS hold +19.2 ps, FF hold -22.9 ps | S4 |
+| slice routed on M2 to M6, extracted (trial) | SS setup -26.7 ps, hold +12.7 ps; 0 router violations; FF not run | S7 |
 | static IR drop 0.4% (slice) and 2.0% (top) at peak | not run | |
 | coverage 90% of lines and branches | slice 100% and 100%, top 99.3% and 98.2% | F1 |
 | mutants 85% of all, 70% of control | slice 86.7% and 80%, top 86.7% and 95% | F1 |
