@@ -34,8 +34,10 @@ simulation, flat timing across the levels, and the full sign-off run in both
 modes at SS and FF. The RTL is not frozen yet.
 
 The figures below come from the runs named in the last column, recorded in
-`runs/runs.rst`; the RTL and the flow are those of commit 81391ed, and the
-function checks ran on commit 961cfb3, whose RTL is the same.
+`runs/runs.rst` with the commit of each. The RTL has not changed since commit
+6569438: the placement runs S3 and T3 used the flow of commit 81391ed, the
+function checks ran on commit 961cfb3, and the slice's trial stages S6 and S7
+on commit d8d851f.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
