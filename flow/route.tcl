@@ -10,9 +10,20 @@ set_propagated_clock [all_clocks]
 
 step_done load
 
+# routing settings: the levels' common ones, then a level's own file where it has one
+set clock_bottom_layer M2
+set layer_adjustments [list M2-$top_layer 0.25]
+set detailed_route_args {}
+set level_settings [file join [file dirname [info script]] route_$level.tcl]
+if {[file exists $level_settings]} {
+  source $level_settings
+}
+
 # global route
-set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 tee -variable global_log [list global_route -congestion_report_file $out/6_route_congestion.rpt -allow_congestion -verbose]
 step_done global_route
 
@@ -68,7 +79,7 @@ if {$antenna_rules} {
 
 # detailed route
 tee -variable detailed_log [list detailed_route \
-  -output_drc $out/6_route_drc.rpt -save_guide_updates -verbose 1]
+  -output_drc $out/6_route_drc.rpt -save_guide_updates -verbose 1 {*}$detailed_route_args]
 set violations [drt::detailed_route_num_drvs]
 set detailed_wirelength {}
 foreach {match length} [regexp -all -inline {Total wire length = ([0-9.]+) um} $detailed_log] {

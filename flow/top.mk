@@ -27,7 +27,7 @@ top_route: $(TOP_DIR)/6_route_summary.txt
 # the stage writes its summary, reports and picture after the database
 $(TOP_DIR)/6_route_summary.txt: $(TOP_DIR)/6_route.odb
 
-$(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/route.tcl $(TOP_COMMON)
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/route.tcl flow/route_vpu.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV),flow/route.tcl,$@)
 
 # final database and its views by the levels' common stage, and the GDS with the slice's
