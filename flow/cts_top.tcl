@@ -8,10 +8,9 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 set slow [lindex $corners 0]
 
-# the router takes clock nets mostly on M2 and M3 (85% of their length at the first global
-# route), so the tree is built for those layers; signal wires keep the platform's average,
-# which matches the routed layer mix within 10%
-set_wire_rc -clock -layers {M2 M3}
+# the clock routes on M5 and above (flow/route_vpu.tcl), so the tree is built for M5; signal
+# wires keep the platform's average, which matches the routed layer mix within 10%
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # slew, capacitance and fanout after stitching; the scan enable already has its tree
@@ -43,7 +42,7 @@ if {[llength $slice_pins] != 4} {
 set clock_net [[$block findBTerm clk] getNet]
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -balance_levels
 set_propagated_clock [all_clocks]
 step_done clock_tree_synthesis
 
@@ -343,54 +342,29 @@ foreach scene $corners {
 }
 step_done tree
 
-# global route with the routing stage's settings, so that repair sees the router's layers,
-# detours and vias on the clock and the long strip wires
-set top_layer $top_routing_layer($level)
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-tee -variable global_log [list global_route -congestion_report_file $out/5_cts_congestion.rpt -allow_congestion -verbose]
-if {![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $global_log -> overflow_h overflow_v overflow]} {
-  error "no congestion table in the global router's report"
-}
-estimate_parasitics -global_routing
-set tree_slacks {}
-foreach scene $corners {
-  lappend tree_slacks $scene [corner_slack $scene max] [corner_slack $scene min]
-  puts [format "%s after the tree, global routes: setup %.1f ps, hold %.1f ps" $scene [corner_slack $scene max] [corner_slack $scene min]]
-}
-
-# no skew report from here on: on global-route parasitics this OpenROAD's report_clock_skew
-# names the wrong pins and then aborts; the summary measures the latencies instead
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -format end -digits 1
-step_done global_route
-
-# slew and long wires on the routes, setup with a margin for extraction, hold at both corners
+# slew, setup with a margin for the routes, and hold at both corners on the tree's placement
+# parasitics; the routing stage repairs again on its global routes (repair on global routes here
+# stalled in T5 and T6, where the tree built for M2 and M3 left 3,475 hold misses)
 set cells_before_repair [llength [$block getInsts]]
 set masters_before_repair [instance_masters $block]
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $cts_setup_margin
 step_done setup_repair
 repair_timing -hold -hold_margin $hold_margin
-repair_hold_with_fast_buffers $port_hold_margin $port_setup_margin -global_routing
+repair_hold_with_fast_buffers $port_hold_margin $port_setup_margin -placement
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
 global_connect
-global_route -start_incremental
 legalize_changed_cells $block $masters_before_repair
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/5_cts_congestion_repair.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 step_done hold_repair
 
 write_db $out/5_cts.odb
 
 # summary at both corners, propagated clocks
 set summary [open $out/5_cts_summary.txt w]
-puts $summary "parasitics global_routing"
-puts $summary "global_overflow $overflow"
+puts $summary "parasitics placement"
 foreach {scene setup hold} $placed_slacks {
-  puts $summary [format "%s_tree_placed_setup_wns_ps %.1f" $scene $setup]
-  puts $summary [format "%s_tree_placed_hold_wns_ps %.1f" $scene $hold]
-}
-foreach {scene setup hold} $tree_slacks {
   puts $summary [format "%s_tree_setup_wns_ps %.1f" $scene $setup]
   puts $summary [format "%s_tree_hold_wns_ps %.1f" $scene $hold]
 }

@@ -100,7 +100,10 @@ set top_routing_layer(vpu) M7
 
 # placement
 set placement_density(vpu_slice) 0.60
-set placement_density(vpu) 0.60
+# the top's logic fills 16% of the free area outside the slices and SRAMs (3,000 of 17,700 um2 in
+# its middle region); at 0.60 the placer packed it into a blob at the strip's centre, whose M2
+# carried most of the first router pass's 19,052 violations (run T4)
+set placement_density(vpu) 0.35
 
 # timing corners of the stages that repair both
 set analysis_corners {SS FF}
