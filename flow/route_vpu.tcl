@@ -3,6 +3,8 @@
 # which its tree is built (M2 and M3 carried 85% of it at the first global route, run T5)
 set clock_bottom_layer M5
 
-# M2 carries the strip's pin access and most of its first-pass router violations (run T4):
-# it gets half its tracks, M3 a little more than the rest
-set layer_adjustments [list M2-$top_layer 0.25 M2 0.5 M3 0.35]
+# M2 carries the strip's pin access and most of the first router pass's violations (run T4),
+# so it keeps more of its tracks free than the other layers; at 0.5 the placement of run T8
+# still overflowed after 14 of the global router's extra iterations, at 0.35 it routed
+# without overflow after seven
+set layer_adjustments [list M2-$top_layer 0.25 M2 0.35]
