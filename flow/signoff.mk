@@ -1,4 +1,7 @@
 SIGNOFF_JOBS ?= 8
+# --record writes the figures into runs/signoff.csv, for a level's first whole run or after a
+# change that moves them
+SIGNOFF_FLAGS ?=
 SIGNOFF_SUMMARY := build/signoff_summary
 SLICE_REPORT := build/signoff/vpu_slice/report.json
 TOP_REPORT := build/signoff/vpu/report.json
@@ -19,11 +22,11 @@ handoff: slice_views top_final top_views bump_map
 
 # a failing verdict still leaves its report, which the summary reads
 $(SLICE_REPORT): $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.gds signoff/vpu_slice.toml signoff/vpu_slice.limits.toml
-	-signoff run signoff/vpu_slice.toml -j $(SIGNOFF_JOBS)
+	-signoff run signoff/vpu_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@test -f $@
 
 $(TOP_REPORT): $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(SLICE_REPORT) signoff/vpu.toml signoff/vpu.limits.toml signoff/vpu_power.toml
-	-signoff run signoff/vpu.toml -j $(SIGNOFF_JOBS)
+	-signoff run signoff/vpu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	@test -f $@
 
 signoff_slice: slice_views $(SLICE_REPORT)

@@ -1,5 +1,8 @@
 include = ["signoff/vpu.limits.toml", "signoff/vpu_power.toml"]
 design = "designs/vpu.json"
+# the top is read flat with its four slices, about three times the slice's cells, so every
+# tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/vpu/synth.v"
