@@ -138,9 +138,29 @@ foreach {where command} $spef_reads {
   }
   set before $after
 }
+# an output pin with no net, such as the clock tree's dummy loads, has no wire to annotate
 if {$before > 0} {
-  set listed [regexp -all -inline -line {^ \S+$} [capture_string {report_parasitic_annotation -report_unannotated}]]
-  fail "$before drivers without parasitics: [lmap name [lrange $listed 0 4] {string trim $name}]"
+  set listed [lmap name [regexp -all -inline -line {^ \S+$} [capture_string {report_parasitic_annotation -report_unannotated}]] {string trim $name}]
+  if {[llength $listed] != $before} {
+    fail "the annotation report lists [llength $listed] of its $before unannotated drivers"
+  }
+  set wired {}
+  set unconnected 0
+  foreach name $listed {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+      incr unconnected
+    } else {
+      lappend wired $name
+    }
+  }
+  if {$unconnected} {
+    say "note: $unconnected unannotated drivers are output pins with no net, left out"
+  }
+  set before [llength $wired]
+  if {$before > 0} {
+    fail "$before drivers without parasitics: [lrange $wired 0 4]"
+  }
 }
 if {$partly > 0} {
   fail "$partly drivers with parasitics that leave out some of their pins"
