@@ -148,7 +148,7 @@ if {$before > 0} {
   set unconnected 0
   foreach name $listed {
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+    if {$pin ne "" && [$pin net] eq "NULL"} {
       incr unconnected
     } else {
       lappend wired $name
