@@ -68,6 +68,12 @@ The bad inputs were scratch copies in the build folder and are not committed.
      - ``mbist_fail 1111``; ``ERROR BIST_FAIL bit 17: table failed``, each
        ``BIST_NETLIST FAIL``, exit 1
 
+Its first run on real inputs, T9's sign-off outputs, failed on 1,191 drivers
+without parasitics: the output pins of the clock tree's dummy loads
+(``clkload*``), which have no net and so nothing to annotate. The check now
+leaves out output pins with no net and says how many; a driver whose net has
+no parasitics still fails it.
+
 A weakness found this way: ``scripts/reset_x.sh`` passed a copy in which the
 ring node's ready register lost its reset, because the register's next value
 is already known during the reset. The reset simulation finds only resets

@@ -138,7 +138,8 @@ foreach {where command} $spef_reads {
   }
   set before $after
 }
-# an output pin with no net, such as the clock tree's dummy loads, has no wire to annotate
+# an output pin with no net, such as the clock tree's dummy loads, or with no load on its net,
+# has no wire to annotate
 if {$before > 0} {
   set listed [lmap name [regexp -all -inline -line {^ \S+$} [capture_string {report_parasitic_annotation -report_unannotated}]] {string trim $name}]
   if {[llength $listed] != $before} {
@@ -148,14 +149,14 @@ if {$before > 0} {
   set unconnected 0
   foreach name $listed {
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [$pin net] eq "NULL"} {
+    if {$pin ne "" && ([$pin net] eq "NULL" || [llength [get_pins -quiet -of_objects [$pin net]]] <= 1)} {
       incr unconnected
     } else {
       lappend wired $name
     }
   }
   if {$unconnected} {
-    say "note: $unconnected unannotated drivers are output pins with no net, left out"
+    say "note: $unconnected unannotated drivers are output pins with no net or no load, left out"
   }
   set before [llength $wired]
   if {$before > 0} {
