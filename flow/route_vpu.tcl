@@ -4,7 +4,7 @@
 set clock_bottom_layer M5
 
 # M2 carries the strip's pin access and most of the first router pass's violations (run T4),
-# so it keeps more of its tracks free than the other layers; at 0.5 the placement of run T8
-# still overflowed after 14 of the global router's extra iterations, at 0.35 it routed
-# without overflow after seven
+# so it keeps more of its tracks free than the other layers; at 0.5 a trial global route of
+# the earlier, denser placement still overflowed after 14 of the router's extra iterations,
+# while on the placement of run T8 0.35 routed without overflow after seven
 set layer_adjustments [list M2-$top_layer 0.25 M2 0.35]

@@ -197,6 +197,39 @@ decided something are linked in the last column.
      - not run
      - not read
      - :doc:`top_first_pass`
+   * - S10
+     - ``vpu_slice``
+     - 2bef716, clean clone
+     - sign-off: PASS, 28 checks
+     - +21.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,732
+     - :doc:`top_second_pass`
+   * - T8
+     - ``vpu``
+     - f630566
+     - second router iteration, stopped
+     - -90.6 (global routes, after repair)
+     - -13,450
+     - +5.1 (global routes)
+     - 0
+     - 12,906 after the first iteration
+     - not read
+     - :doc:`top_second_pass`
+   * - T9
+     - ``vpu``
+     - f630566, clean clone
+     - routed, GDS, sign-off
+     - -44.2
+     - -1,520
+     - -20.6 (FF)
+     - 0
+     - 0
+     - not read
+     - :doc:`top_second_pass`
    * - F1
      - both
      - 961cfb3

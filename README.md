@@ -19,73 +19,88 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 ## Status
 
-The slice `vpu_slice` is signed off. The top `vpu` is not: its first full
-build has not reached a routed database, so the design as a whole is **not
-signed off**.
+The slice `vpu_slice` is signed off. The top `vpu` has made its first full
+pass, from its RTL to a routed database, GDS and a sign-off verdict, and is
+**not signed off**: its remaining misses stand in `signoff/pending`. So the
+design as a whole is **not signed off**.
 
-- Slice: `make signoff_slice` from a clean clone rebuilt the slice from its
-  RTL to GDS and ran every check of `signoff run signoff/vpu_slice.toml`. The
-  only failure was `record`, because `runs/signoff.csv` did not exist yet. A
-  second run with `--record` on the same build ended `SIGNOFF PASS vpu_slice:
-  26 passed` (run S9). The own checks passed on the same build: the scan
-  shift simulation through both chains, BIST over the four banks on the final
-  netlist, and the floorplan, layer, Vt and clock targets of
-  `scripts/check_targets.tcl`.
-- Top: the stages exist from synthesis to GDS, with scan stitching into five
-  core chains and one `ring_clk` chain, a clock tree that allows for the
-  slices' insertion delay, the bump map and the bumps as sign-off's supply
-  sources. In its latest run (T5) the clock-tree stage, which now repairs on
-  global routes, left setup at -134.6 ps at SS, with hold at -197.7 ps before
-  a hold repair that made no progress and was stopped, and a
-  trial detailed route of the previous run (T4) left 19,052 violations after
-  the router's first pass, mostly on M2 in the strip. `runs/top_first_pass.rst`
-  gives the causes and the next round. The top's part of the first
-  `make signoff` from a clean clone (run T6) reached the same stage, with
-  setup -185.8 ps after repair, and was stopped in its hold repair. A trial
-  with the clock routed on M5 to M7 (run T7) gained 50 to 75 ps, and showed
-  the spread between the tree's gated and free branches as the main cause of
-  the hold misses.
+- Slice: `make signoff_slice` in a clean clone (run S10, commit 2bef716)
+  rebuilt the slice from its RTL to GDS and ended `SIGNOFF PASS vpu_slice:
+  28 passed`, with the figures of S9.
+- Top: in the same clone, `make handoff` carried the top from its RTL through
+  scan stitching, the clock tree, routing, GDS (with the slice's layout
+  merged in) and its views, and `signoff run signoff/vpu.toml --record` judged
+  it (run T9, flow of commit f630566, `runs/top_second_pass.rst`). The router
+  ended with no violations; LVS, DRC, the power grid, placement, the
+  function checks (bench, coverage, mutants, gate-level simulation on the
+  final netlist, equivalence) pass. Open: setup -44.2 ps at SS (107
+  endpoints), hold -17.8 ps at SS and -20.6 ps at FF on the stream input's
+  skid register from the `s_axis_tdata` ports, slew on the core reset
+  synchroniser's fanout, 30 RTL registers that the RTL check finds no match
+  for in the final netlist, 610 clock-domain crossings without an entry, and the power
+  and IR checks, whose workload runs `ring_clk` faster than its 10 ns.
+  The verdict was `SIGNOFF FAIL vpu`: 7 checks passed, 7 were open on
+  their pending rows, and 17 failed only because their pending rows, written
+  before the top had a final database, held nothing any more.
+  `signoff/pending` now lists the seven open checks alone.
+- Own checks on T9's final netlists: the scan shift simulation passes through
+  all 14 chains (4,542 edges), and BIST passes over all 18 macros.
+  `scripts/check_targets.tcl` passes every target of both levels (the top
+  2.500:1, channels of 11.66 um, pins on their edges, macro orientations,
+  layers, SLVT 9.2%, the bump array, and each slice's registers within 8.4
+  ps of the top's). Flat timing across both levels reads setup -93.6 ps and
+  hold -20.9 ps at SS in func, worse than the top's own run, because the
+  read crossbar's select registers are clocked about 73 ps after the slices'
+  registers that they feed, which the slice's timing view averages away. The
+  IR report at 1.25 times peak waits on the top's IR result.
 - Function: the bench, coverage, mutants, gate-level simulation and
-  four-state reset simulation pass at both levels (gate-level at the top on
-  its synthesized netlist only).
-- The RTL is not frozen yet, because the top's first full pass has not
-  finished and may still call for RTL changes.
+  four-state reset simulation pass at both levels.
 
-Open, in order: the top's routing (the strip between the slices is the
-congested part), its setup closure after routing, its final database, GDS,
-views and sign-off in both modes at SS and FF, flat timing across the levels,
-the top's IR drop and the report at 1.25 times peak power, the scan shift
-and BIST simulations on the top's final netlist, and the RTL freeze. Each
-stands in `signoff/pending`.
+Open, in order, each in `signoff/pending`: an ECO stage for the top on its
+routed database (hold at the stream input, the reset synchroniser's fanout,
+the last setup paths), the top's tree at the stream input's skid registers
+and at the read crossbar's select registers (flat timing), `[[crossing]]`
+entries for the 610 crossings between `clk` and `ring_clk`, a `ring_clk`
+period for the power workload and then the top's IR drop and the report at
+1.25 times peak, and the cause of the 30 registers that the RTL check cannot
+match.
 
-The slice's figures come from run S9 (flow of commit d002f99, slice RTL
-unchanged since commit 6569438). The function checks ran on commit 57b96e9.
-The top's runs T4 to T7 used commits d002f99, 319b877, 319b877 and 27f6c57, as
-`runs/runs.rst` says.
+RTL freeze: the RTL is frozen at commit 57b96e9, the RTL of the first full
+pass (T9). From here on an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit. The first such reasons are
+in `runs/top_second_pass.rst`: `bist_active` on the program memory's write
+data (a setup path in every run from T5 to T9).
+
+The slice's figures come from runs S9 and S10 (S10 repeats S9's figures
+from a clean clone at commit 2bef716). The top's come from run T9, the
+top's part of the same clean clone, with the flow of commit f630566; the
+commits after it change only sign-off files, the flat timing script, a
+comment and documents. The
+function checks ran on commit 57b96e9's RTL.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice signed off: setup +21.8 ps (SS), +64.9 (TT), +81.3 (FF); top -134.6 ps on global routes, not routed | S9, T5 |
-| hold at SS and FF, 8 ps uncertainty | slice +10.1 ps (SS), +0.9 ps (FF); top -197.7 ps (SS) and -184.1 ps (FF) on global routes before hold repair | S9, T5 |
-| scan shift mode at 100 MHz | slice: setup +1.85 ns, hold +0.9 ps at FF, both chains shift in simulation | S9 |
+| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice signed off: setup +21.8 ps (SS), +64.9 (TT), +81.3 (FF); top open: -44.2 ps (SS, 107 endpoints), +117.1 (TT), +173.2 (FF) | S9, T9 |
+| hold at SS and FF, 8 ps uncertainty | slice +10.1 ps (SS), +0.9 ps (FF); top open: -17.8 ps (SS), -20.6 ps (FF), stream input's skid register | S9, T9 |
+| scan shift mode at 100 MHz | slice: setup +1.85 ns, hold +0.9 ps at FF, both chains shift in simulation; top: setup +4.36 ns at SS, hold open on the functional mode's paths, all 14 chains shift in simulation | S9, T9 |
 | `cmul_cycles` at most 270 | 268 | F1, S9 |
 | `add8_cycles` at most 526 | 524 | F1, S9 |
 | `lookup_cycles` at most 526 | 524 | F1, S9 |
 | `sum_cycles` at most 270 | 268 | F1, S9 |
 | `max_cycles` at most 526 | 524 | F1, S9 |
 | slice about 27,000 cells | 20,142 synthesized, 22,722 placed after the tree and repair | S9 |
-| top about 18,000 cells | 27,250 synthesized; 52,129 after T4's tree and repair | T4 |
+| top about 18,000 cells | 27,250 synthesized; 35,045 placed at its own level after the tree, repair and routing | T9 |
 | slice 1:2 at 54% utilization | 73.01 x 146.07 um, 54.8% | S9 |
-| top 2.5:1 | 516.40 x 206.55 um | T3 |
+| top 2.5:1 | 516.40 x 206.55 um, 50.0% utilised | T9 |
 | channels at most 12 um | 11.66 um | T3 |
 | SLVT at most 35% of cells | slice 7.8%; top 4.1% at placement | S9, T3 |
-| slice M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6 with no router violations; top not routed | S9 |
-| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (2.70 mV); top not run | S9 |
-| IR drop 3% per rail at 1.25 times peak | not run: needs the top | |
+| slice M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, top on M2 to M7, each with no router violations | S9, T9 |
+| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (2.70 mV); top open: no power figure, since the workload runs `ring_clk` faster than its 10 ns | S9, T9 |
+| IR drop 3% per rail at 1.25 times peak | open: waits on the top's IR result | T9 |
 | bumps alternating VDD and VSS on a 50 um array | 40 bumps, 10 by 4 at 50 um, alternating, written by `make bump_map` | T5 |
-| coverage 90% of lines and branches | slice 100% and 100%; top 99.3% and 98.2% (function checks at commit 57b96e9) | S9 |
-| mutants 85% of all, 70% of control | slice 86.7% and 80%; top 86.7% and 95% (function checks at commit 57b96e9) | S9 |
-| DRC and LVS | slice pass (0 markers judged, 9,590 in stock rules; fakeram taken as its LEF); top not run | S9 |
+| coverage 90% of lines and branches | slice 100% and 100%; top 99.3% and 98.2% | S9, T9 |
+| mutants 85% of all, 70% of control | slice 86.7% and 80%; top 86.7% and 95% | S9, T9 |
+| DRC and LVS | pass at both levels: no judged marker (slice 9,590 and top 100,769 in stock rules, not judged; fakeram taken as its LEF) | S9, T9 |
 
 Figures that involve the SRAMs rest on their typical-only views and
 behavioural models, so they are estimates.
