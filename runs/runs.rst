@@ -222,7 +222,7 @@ decided something are linked in the last column.
    * - T9
      - ``vpu``
      - f630566, clean clone
-     - routed, GDS, sign-off
+     - routed, GDS, sign-off: OPEN, 23 checks pass
      - -44.2
      - -1,520
      - -20.6 (FF)

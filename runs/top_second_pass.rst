@@ -138,7 +138,11 @@ Sign-off of T9
 vpu``: 7 checks passed, 7 were open on their pending rows, and 17 failed
 only because their pending rows, written before the top had a final
 database, no longer had anything to hold. ``signoff/pending`` now lists the
-seven open checks alone.
+seven open checks alone (commit 973f445). ``make signoff`` in the same clone
+then ran the top's sign-off again on the same build (53 minutes) and the own
+checks: ``SIGNOFF OPEN vpu (not signed off): 23 passed; open: rtl, crossings,
+power, ir, slack, clocks, electrical``, with ``record`` passing against the
+figures that the first run wrote.
 
 .. list-table::
    :header-rows: 1

@@ -39,10 +39,12 @@ design as a whole is **not signed off**.
   synchroniser's fanout, 30 RTL registers that the RTL check finds no match
   for in the final netlist, 610 clock-domain crossings without an entry, and the power
   and IR checks, whose workload runs `ring_clk` faster than its 10 ns.
-  The verdict was `SIGNOFF FAIL vpu`: 7 checks passed, 7 were open on
-  their pending rows, and 17 failed only because their pending rows, written
-  before the top had a final database, held nothing any more.
-  `signoff/pending` now lists the seven open checks alone.
+  That first run's verdict was `SIGNOFF FAIL vpu`, only because 17 pending
+  rows, written before the top had a final database, held nothing any more.
+  With `signoff/pending` listing the seven open checks alone, `make signoff`
+  in the same clone ran the top's sign-off again and then the own checks:
+  `SIGNOFF OPEN vpu (not signed off): 23 passed; open: rtl, crossings, power,
+  ir, slack, clocks, electrical`, with the record matching T9's figures.
 - Own checks on T9's final netlists: the scan shift simulation passes through
   all 14 chains (4,542 edges), and BIST passes over all 18 macros.
   `scripts/check_targets.tcl` passes every target of both levels (the top
