@@ -205,8 +205,16 @@ The own checks on T9's final netlists and sign-off outputs:
   the slices' registers that they feed, which the slice's view, with one
   insertion delay for all its registers, hides from the top's own run
   (setup -44.2 ps there);
+- the other sessions of flat timing read hold -7.1 ps in func at FF, and
+  -0.1 ps (SS) and -4.5 ps (FF) in shift, where 11,642 endpoints are
+  unconstrained and fail the session too;
 - the IR report at 1.25 times peak stops with ``IR FAIL``, since the top's
   IR check has no result.
+
+The summary of ``make signoff`` (``build/signoff_summary/status.txt``) reads
+``reset_x``, both scan shift simulations, ``bist_netlist`` and
+``check_targets`` at 0, ``flat_timing`` and ``ir_report`` at 2, the slice
+``PASS`` and the top ``OPEN``, and the target ends with an error.
 
 Open, each in ``signoff/pending``: an ECO stage for the top (hold at the
 stream input, the reset synchroniser's fanout, the last setup paths), the

@@ -53,8 +53,12 @@ design as a whole is **not signed off**.
   ps of the top's). Flat timing across both levels reads setup -93.6 ps and
   hold -20.9 ps at SS in func, worse than the top's own run, because the
   read crossbar's select registers are clocked about 73 ps after the slices'
-  registers that they feed, which the slice's timing view averages away. The
-  IR report at 1.25 times peak waits on the top's IR result.
+  registers that they feed, which the slice's timing view averages away; it
+  also reads hold -7.1 ps in func at FF and -0.1 and -4.5 ps in shift, and
+  finds 11,642 unconstrained endpoints in shift mode. The IR report at 1.25
+  times peak waits on the top's IR result. So `make signoff` ends with an
+  error, as it should while these two own checks fail: its summary reads the
+  slice PASS, the top OPEN, and every other own check passing.
 - Function: the bench, coverage, mutants, gate-level simulation and
   four-state reset simulation pass at both levels.
 
