@@ -84,3 +84,8 @@ max = 270
 [[goal]]
 figure = "bench_max_cycles"
 max = 526
+
+# the 2.5:1 outline around the slice row and the strip below it, 516.4 by 206.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 107000

@@ -28,3 +28,8 @@ uncertainty_ns = [0.008, 0.027]
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# the 1:2 outline at 54% utilization, 73.0 by 146.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 10700
