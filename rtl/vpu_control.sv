@@ -273,17 +273,51 @@ module vpu_control (
     .tb_rdata        (tb_rdata)
   );
 
-  // macro pins: BIST engines while BIST runs, else row loads
-  assign pm_ext_en    = bist_active || load_program_en;
-  assign pm_ext_ce    = bist_active ? bist_program_ce : load_program_ce;
-  assign pm_ext_we    = bist_active ? bist_program_we : load_program_we;
-  assign pm_ext_addr  = bist_active ? bist_program_addr : cmd_row;
-  assign pm_ext_wdata = bist_active ? bist_program_wdata : cmd_row_data[127:0];
+  // bist select, one copy per macro
+  // the copies lag bist_active by a cycle, which no access meets, because the
+  // engines start two cycles after it rises and stop before it falls
+  // keep stops synthesis from merging the equal copies back into one register
+  // that would again drive the pins of both macros
+  logic program_bist_select;
+  logic table_bist_select;
 
-  assign tb_ext_en    = bist_active || load_table_en;
-  assign tb_ext_ce    = bist_active ? bist_table_ce : load_table_ce;
-  assign tb_ext_we    = bist_active ? bist_table_we : load_table_we;
-  assign tb_ext_addr  = bist_active ? bist_table_addr : cmd_row;
-  assign tb_ext_wdata = bist_active ? bist_table_wdata : cmd_row_data;
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      program_bist_select <= 1'b0;
+    else
+      program_bist_select <= bist_active;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      table_bist_select <= 1'b0;
+    else
+      table_bist_select <= bist_active;
+  end
+
+  // macro pins: BIST engines while BIST runs, else row loads
+  assign pm_ext_en    = program_bist_select || load_program_en;
+  assign pm_ext_ce    = program_bist_select ? bist_program_ce : load_program_ce;
+  assign pm_ext_we    = program_bist_select ? bist_program_we : load_program_we;
+  assign pm_ext_addr  = program_bist_select ? bist_program_addr : cmd_row;
+  assign pm_ext_wdata = program_bist_select ? bist_program_wdata : cmd_row_data[127:0];
+
+  assign tb_ext_en    = table_bist_select || load_table_en;
+  assign tb_ext_ce    = table_bist_select ? bist_table_ce : load_table_ce;
+  assign tb_ext_we    = table_bist_select ? bist_table_we : load_table_we;
+  assign tb_ext_addr  = table_bist_select ? bist_table_addr : cmd_row;
+  assign tb_ext_wdata = table_bist_select ? bist_table_wdata : cmd_row_data;
+
+  // pragma translate_off
+  // while a select lags bist_active, neither side may use its macro
+  always_ff @(posedge clk) begin
+    if (!core_rst && program_bist_select != bist_active && (bist_program_ce || load_program_en || seq_start || !seq_idle))
+      $error("program memory accessed while its bist select lags bist_active");
+    if (!core_rst && table_bist_select != bist_active && (bist_table_ce || load_table_en || seq_start || !seq_idle))
+      $error("lookup table accessed while its bist select lags bist_active");
+  end
+  // pragma translate_on
 
 endmodule
