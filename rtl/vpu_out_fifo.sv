@@ -21,6 +21,7 @@ module vpu_out_fifo (
   logic [2:0]   read_pointer;
   logic [2:0]   count;
   logic         load;
+  logic         output_valid;
   logic         output_clk;
 
   // storage, one clock gate per entry
@@ -47,7 +48,10 @@ module vpu_out_fifo (
     assign entry_last[i] = last;
   end
 
-  assign load = count != 3'd0 && (!m_axis_tvalid || m_axis_tready) && !hold;
+  assign load = count != 3'd0 && (!output_valid || m_axis_tready) && !hold;
+
+  // the port closes with the reset, a cycle ahead of the register that the reset clears
+  assign m_axis_tvalid = output_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,13 +85,13 @@ module vpu_out_fifo (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tlast  <= 1'b0;
+      output_valid <= 1'b0;
+      m_axis_tlast <= 1'b0;
     end else if (load) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tlast  <= entry_last[read_pointer];
+      output_valid <= 1'b1;
+      m_axis_tlast <= entry_last[read_pointer];
     end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+      output_valid <= 1'b0;
     end
   end
 

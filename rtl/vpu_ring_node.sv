@@ -92,6 +92,7 @@ module vpu_ring_node (
   logic        taking_beats;
 
   logic        ready_register;
+  logic        valid_register;
 
   assign accept       = ring_in_valid && ring_in_ready;
 
@@ -100,6 +101,9 @@ module vpu_ring_node (
   assign hop          = ring_in_data[31:24];
   assign serve        = ring_in_sof && hop == 8'd1;
   assign pop          = ring_out_valid && ring_out_ready;
+
+  // valid closes at the first reset edge too, a cycle ahead of the register that the reset clears
+  assign ring_out_valid = valid_register && !rst;
   assign buffer_ready = !skid_valid;
   assign data_accept  = state == DATA && accept;
 
@@ -279,22 +283,22 @@ module vpu_ring_node (
     endcase
   end
 
-  assign skid_valid_next = skid_valid ? !pop : push && ring_out_valid && !pop;
+  assign skid_valid_next = skid_valid ? !pop : push && valid_register && !pop;
 
   always_ff @(posedge ring_clk) begin
     if (rst) begin
-      ring_out_valid <= 1'b0;
+      valid_register <= 1'b0;
       ring_out_sof   <= 1'b0;
       ring_out_data  <= 32'd0;
     end else if (pop && skid_valid) begin
       ring_out_sof  <= skid_sof;
       ring_out_data <= skid_data;
-    end else if (push && (pop || !ring_out_valid)) begin
-      ring_out_valid <= 1'b1;
+    end else if (push && (pop || !valid_register)) begin
+      valid_register <= 1'b1;
       ring_out_sof   <= push_sof;
       ring_out_data  <= push_data;
     end else if (pop) begin
-      ring_out_valid <= 1'b0;
+      valid_register <= 1'b0;
     end
   end
 
@@ -306,7 +310,7 @@ module vpu_ring_node (
   end
 
   always_ff @(posedge ring_clk) begin
-    if (push && ring_out_valid && !pop) begin
+    if (push && valid_register && !pop) begin
       skid_sof  <= push_sof;
       skid_data <= push_data;
     end
