@@ -199,3 +199,122 @@ Second review
        reset of both domains; beats are discarded only if it was set.
      - ``test=streams`` (block after power-up and after a reset between
        blocks; interrupted block)
+
+Reset cases
+-----------
+
+The specification states what a reset of either domain alone and of both
+together does, and that no port accepts a transfer while the logic behind it
+is in reset. The interface specification, section Reset and port timing,
+closes the ports from the fourth edge at which a reset is sampled low and
+keeps them closed for two edges after it rises. The testbench applies each
+reset while idle, in traffic on both streams and on the ring, and with an
+access on every port in the first cycle after the reset ends. In the runs
+``test=resets``, ``test=ring``, ``test=streams`` and ``test=bist`` it also
+holds ``s_axis_tready``, ``m_axis_tvalid``, ``ring_in_ready`` and
+``ring_out_valid`` low over that window. Cases are named as the testbench
+prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 25 38 25
+
+   * - Reset
+     - Case
+     - Outcome checked
+     - Covered by
+   * - ``rst_n``
+     - alone, idle
+     - ``STATUS`` reads halted, and ``SCRATCH``, ``START_PC``, ``PROG_ADDR``
+       and ``TABLE_ADDR`` keep their values
+     - ``test=resets`` (each reset alone while idle)
+   * - ``rst_n``
+     - echo program running, an input block open, the output draining, a
+       start command pending, frames for this and other nodes during the
+       reset
+     - the command is answered with status 1 and not executed, the node
+       serves and forwards during the reset, the sequencer stays halted until
+       started, the rest of the block is dropped and no beat leaves after the
+       reset
+     - ``test=resets`` (core reset alone in program and stream traffic)
+   * - ``rst_n``
+     - first cycle after the reset: a block on ``s_axis``, a ``STATUS`` read
+       on ``ring_in``, ``m_axis_tready`` and ``ring_out_ready`` high
+     - the block is taken once the ports open and filled whole, the read is
+       answered with status 1 and zero data or with status 0 and the halted
+       state, and no beat leaves
+     - ``test=resets`` (accesses in the first cycle after a core reset);
+       ``test=resets`` and ``test=streams`` (smoke offered right after a core
+       reset)
+   * - ``ring_rst_n``
+     - alone, idle
+     - the ring-domain registers read zero, ``ID`` its value, and the core
+       stays halted
+     - ``test=resets`` (each reset alone while idle)
+   * - ``ring_rst_n``
+     - echo program running with both streams busy, seven frames in flight,
+       a core read pending, answers held at ``ring_out``
+     - the program runs on without error and every block comes back whole
+     - ``test=resets`` (ring reset alone in ring and stream traffic; ring
+       reset alone in a running program)
+   * - ``ring_rst_n``
+     - first cycle after the reset: reads of ``SCRATCH``, ``START_PC`` and
+       ``ID`` on ``ring_in``, beats on ``s_axis``, ``m_axis_tready`` and
+       ``ring_out_ready`` high
+     - the reads wait for ``ring_in_ready`` and return zero and the
+       identifier, and the streams go on without loss
+     - ``test=resets`` (ring reset alone in ring and stream traffic)
+   * - both
+     - alone, idle
+     - ``CYCLES``, the accumulators, ``ACC_INDEX``, ``FILL_LEN``,
+       ``BIST_FAIL`` and the ring-domain registers read zero
+     - ``test=resets`` (each reset alone while idle); ``test=ring`` (ring
+       registers, after power-up)
+   * - both
+     - echo program running, an input block half taken, the output draining,
+       frames in flight
+     - the block-open flag is cleared, the core and ring-domain registers
+       read zero, and no beat leaves after the resets
+     - ``test=resets`` (both resets in program, stream and ring traffic; both
+       resets with an input block open)
+   * - both
+     - first cycle after both resets: the rest of the block on ``s_axis``, a
+       ``STATUS`` read on ``ring_in``, ``m_axis_tready`` and
+       ``ring_out_ready`` high
+     - the rest is taken as a block of its own and filled whole, and the read
+       is answered as after a core reset
+     - ``test=resets`` (both resets in program, stream and ring traffic)
+   * - ``rst_n`` inside ``ring_rst_n``
+     - core reset while the ring domain is in reset
+     - the core stays in reset until the ring reset ends
+     - ``test=resets`` (core reset while the ring domain is in reset)
+   * - ``rst_n``, five cycles
+     - start command pending
+     - the reset is stretched, and the command is answered with status 1 and
+       neither run nor repeated
+     - ``test=resets`` (core reset of five cycles with a command pending)
+
+Two of these cases first failed on the RTL. With beats waiting at
+``m_axis``, ``m_axis_tvalid`` was still high at the fourth edge at which
+``rst_n`` is sampled low (both resets in program, stream and ring traffic),
+and with answers held at ``ring_out``, ``ring_out_valid`` was still high at
+the fourth edge at which ``ring_rst_n`` is sampled low (ring reset alone in
+ring and stream traffic). Both outputs came from registers that the reset
+clears at that edge, whereas ``s_axis_tready`` and ``ring_in_ready`` were
+gated with the reset and already low, so a beat or a frame could still leave
+at the fourth edge. Each valid output is now its register gated with the
+domain's reset, and both cases pass. The testbench reports that edge as edge
+5, because Verilator applies its reset assignment before the port check at
+the edge that drives it, so that edge counts as the first.
+
+The specification states no outcome for the following, and the testbench
+does not judge them. Frames that are in the ring node, or held at
+``ring_out``, when a ring reset begins are forgotten by the testbench, which
+judges only frames sent after the reset. Whether a core command that is
+pending when a ring reset begins is executed is left open, so the testbench
+sends a read there. The number of cycles for which the core stays in reset
+after ``rst_n`` rises is bounded only from below, so a core command sent in
+the first cycle may be answered with status 1 or 0. An ``mbist_start`` rise
+during a reset or in the first cycle after one is not tested. Whether a core
+reset alone clears ``CYCLES``, the accumulators or ``FILL_LEN`` is not
+stated, and is not checked.

@@ -11,6 +11,8 @@ module vpu_tb;
   localparam int unsigned ECHO_BEATS = 32;
   localparam int unsigned ECHO_ROW = 16;
   localparam int unsigned ECHO_PC = 4 * ECHO_ROW;
+  localparam int unsigned FILL_ROW = 20;
+  localparam int unsigned FILL_PC = 4 * FILL_ROW;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -258,8 +260,12 @@ module vpu_tb;
     end
     if (watch_ports && !ring_rst_n && ring_low_edges >= 5 && ring_in_ready)
       error($sformatf("ring_in_ready is high at ring_clk edge %0d with ring_rst_n low", ring_low_edges));
+    if (watch_ports && !ring_rst_n && ring_low_edges >= 5 && ring_out_valid)
+      error($sformatf("ring_out_valid is high at ring_clk edge %0d with ring_rst_n low", ring_low_edges));
     if (watch_ports && ring_rst_n && ring_low_edges >= 4 && ring_high_edges <= 2 && ring_in_ready)
       error($sformatf("ring_in_ready is high at ring_clk edge %0d after ring_rst_n rose", ring_high_edges));
+    if (watch_ports && ring_rst_n && ring_low_edges >= 4 && ring_high_edges <= 2 && ring_out_valid)
+      error($sformatf("ring_out_valid is high at ring_clk edge %0d after ring_rst_n rose", ring_high_edges));
     if (ring_rst_n && ring_high_edges > 2)
       ring_low_edges = 0;
   end
@@ -628,6 +634,23 @@ module vpu_tb;
       error($sformatf("%0d echo beats still missing after %0d cycles", u_sink.expected.size(), limit));
   endtask
 
+  // fill length: a program that waits for one complete fill, rotates it in and halts
+  task automatic load_fill_program();
+    logic [31:0] words [$];
+    words.push_back(rot(2, 1'b0, 0));
+    words.push_back(HALT);
+    load_words(FILL_ROW, words);
+    ring_write(REG_START_PC, FILL_PC, ANSWER_DONE);
+  endtask
+
+  task automatic expect_fill_length(int unsigned beats, string what);
+    logic [31:0] status;
+    ring_write(REG_CTRL, CTRL_START, ANSWER_DONE);
+    case_origin = clk_count;
+    wait_halted(4000, status);
+    ring_expect(REG_FILL_LEN, beats, what);
+  endtask
+
   task automatic begin_check(string name);
     name_case(name);
     case_origin = clk_count;
@@ -901,6 +924,21 @@ module vpu_tb;
     finish_case(1'b1);
   endtask
 
+  // a block of exactly 512 beats, whose fill length takes all ten bits
+  task automatic full_block_fill();
+    int unsigned errors_before;
+    errors_before = all_errors();
+    begin_check("fill of a 512-beat block");
+    case_reset();
+    load_fill_program();
+    for (int n = 0; n < 512; n++)
+      u_source.push({n == 511, random_beat()});
+    expect_fill_length(512, "after a 512-beat block");
+    wait_taken(100);
+    status_expect(STATUS_HALTED, "after a 512-beat block");
+    end_check(errors_before);
+  endtask
+
   task automatic run_streams();
     int unsigned errors_before;
     u_source.valid_percent = 60;
@@ -918,6 +956,7 @@ module vpu_tb;
     u_sink.ready_percent = 100;
     interrupted_block();
     block_after_reset();
+    full_block_fill();
   endtask
 
   // ring
@@ -1518,6 +1557,240 @@ module vpu_tb;
     finish_case(1'b0);
   endtask
 
+  task automatic ring_reset(int unsigned cycles);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    repeat (cycles)
+      @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+  endtask
+
+  // frames in flight as a reset begins, the fourth a core read so that a command is pending.
+  // answers that return before the reset are judged, and the rest are dropped with it
+  task automatic post_traffic_frames();
+    header_t header;
+    for (int i = 0; i < 7; i++) begin
+      header = header_t'(random_word());
+      header.hop = 8'd2;
+      if (i == 3)
+        ring_post(1'b0, REG_STATUS, 32'h0, ANSWER_ANY);
+      else if (i % 2 == 0)
+        ring_post(1'b1, REG_SCRATCH, random_word(), ANSWER_ANY);
+      else
+        ring_frame(header, random_word(), ANSWER_ANY);
+    end
+  endtask
+
+  // a core read sent as a reset ends finds the core either still in reset or halted
+  task automatic check_early_status(string what);
+    $display("%s: STATUS answered with status %0d", what, u_ring.last_status);
+    if (u_ring.last_status == 3'd1 && u_ring.last_value != 32'h0)
+      error($sformatf("%s: STATUS answered in reset with data %h, expected zero", what, u_ring.last_value));
+    else if (u_ring.last_status == 3'd0 && (u_ring.last_value & ~STATUS_BLOCK_OPEN) != STATUS_HALTED)
+      error($sformatf("%s: STATUS reads %h, expected the halted state", what, u_ring.last_value));
+    else if (u_ring.last_status > 3'd1)
+      error($sformatf("%s: STATUS answered with status %0d", what, u_ring.last_status));
+  endtask
+
+  task automatic expect_core_zeros(string what);
+    ring_expect(REG_CYCLES, 32'h0, what);
+    ring_expect(REG_ACC_RE_LO, 32'h0, what);
+    ring_expect(REG_ACC_RE_HI, 32'h0, what);
+    ring_expect(REG_ACC_IM_LO, 32'h0, what);
+    ring_expect(REG_ACC_IM_HI, 32'h0, what);
+    ring_expect(REG_ACC_INDEX, 32'h0, what);
+    ring_expect(REG_FILL_LEN, 32'h0, what);
+    ring_expect(REG_BIST_FAIL, 32'h0, what);
+  endtask
+
+  task automatic expect_ring_zeros(string what);
+    ring_expect(REG_SCRATCH, 32'h0, what);
+    ring_expect(REG_START_PC, 32'h0, what);
+    ring_expect(REG_PROG_ADDR, 32'h0, what);
+    ring_expect(REG_TABLE_ADDR, 32'h0, what);
+    ring_expect(REG_ID, ID_VALUE, what);
+  endtask
+
+  // each reset by itself with nothing running
+  task automatic resets_while_idle();
+    logic [31:0] value;
+    int unsigned errors_before;
+    errors_before = all_errors();
+    begin_check("each reset alone while idle");
+    case_reset();
+    load_fill_program();
+    value = random_word();
+    ring_write(REG_SCRATCH, value, ANSWER_DONE);
+    for (int n = 0; n < 3; n++)
+      u_source.push({n == 2, random_beat()});
+    expect_fill_length(3, "before both resets");
+    both_resets();
+    status_expect(STATUS_HALTED, "after both resets");
+    expect_core_zeros("after both resets");
+    expect_ring_zeros("after both resets");
+
+    // the ring registers outlast a core reset alone
+    load_fill_program();
+    ring_write(REG_SCRATCH, value, ANSWER_DONE);
+    ring_write(REG_PROG_ADDR, 32'd33, ANSWER_DONE);
+    ring_write(REG_TABLE_ADDR, 32'd44, ANSWER_DONE);
+    core_reset(8);
+    wait_core_ready();
+    status_expect(STATUS_HALTED, "after a core reset alone");
+    ring_expect(REG_SCRATCH, value, "after a core reset alone");
+    ring_expect(REG_START_PC, FILL_PC, "after a core reset alone");
+    ring_expect(REG_PROG_ADDR, 32'd33, "after a core reset alone");
+    ring_expect(REG_TABLE_ADDR, 32'd44, "after a core reset alone");
+
+    // and clear in a ring reset alone, which leaves the core as it was
+    ring_reset(6);
+    expect_ring_zeros("after a ring reset alone");
+    status_expect(STATUS_HALTED, "after a ring reset alone");
+    end_check(errors_before);
+  endtask
+
+  // a block and a core read are offered in the first cycle after rst_n rises
+  task automatic core_reset_first_accesses();
+    logic [31:0] value;
+    int unsigned errors_before;
+    errors_before = all_errors();
+    begin_check("accesses in the first cycle after a core reset");
+    case_reset();
+    load_fill_program();
+    value = random_word();
+    ring_write(REG_SCRATCH, value, ANSWER_DONE);
+    u_source.paused = 1'b1;
+    for (int n = 0; n < 6; n++)
+      u_source.push({n == 5, random_beat()});
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (8)
+      @(posedge clk);
+    @(negedge clk);
+    u_source.paused = 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    ring_post(1'b0, REG_STATUS, 32'h0, ANSWER_ANY);
+    ring_settle();
+    check_early_status("first cycle after a core reset");
+    ring_expect(REG_SCRATCH, value, "after a core reset");
+    wait_core_ready();
+    wait_taken(2000);
+    expect_fill_length(6, "block offered in the first cycle after a core reset");
+    status_expect(STATUS_HALTED, "after the block");
+    end_check(errors_before);
+  endtask
+
+  // frames are offered in the first ring_clk cycle after ring_rst_n rises, and the
+  // streams run on throughout
+  task automatic ring_reset_in_traffic();
+    int unsigned sent;
+    int unsigned errors_before;
+    errors_before = all_errors();
+    begin_check("ring reset alone in ring and stream traffic");
+    case_reset();
+    load_echo();
+    ring_write(REG_CTRL, CTRL_START, ANSWER_DONE);
+    echo_feed(2);
+    wait_received(ECHO_BEATS, 4000);
+    echo_feed(8);
+    sent = u_ring.sent;
+    post_traffic_frames();
+    wait_frames_sent(sent + 4);
+
+    // answers wait on ring_out as the reset begins
+    u_ring.hold_ready_low = 1'b1;
+    repeat (4)
+      @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    repeat (6)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    $display("ring reset with %0d frames unanswered and %0d output beats outstanding", u_ring.pending(),
+             u_sink.expected.size());
+    u_ring.clear();
+    u_ring.hold_ready_low = 1'b0;
+    ring_post_expect(REG_SCRATCH, 32'h0);
+    ring_post_expect(REG_START_PC, 32'h0);
+    ring_post_expect(REG_ID, ID_VALUE);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    ring_settle();
+    status_expect_masked(STATUS_RUNNING | STATUS_HALTED | STATUS_ERROR, STATUS_RUNNING,
+                         "program running through the ring reset");
+    echo_drain(8000);
+    echo_feed(2);
+    echo_drain(4000);
+    end_check(errors_before);
+  endtask
+
+  // both resets meet a half-taken input block, a draining output and ring frames in flight, and
+  // the rest of the block and a core read are offered in the first cycle after they end
+  task automatic both_resets_in_traffic();
+    int unsigned sent;
+    int unsigned rest;
+    int unsigned waited;
+    int unsigned errors_before;
+    errors_before = all_errors();
+    begin_check("both resets in program, stream and ring traffic");
+    case_reset();
+    u_source.clear_counts();
+    load_echo();
+    ring_write(REG_CTRL, CTRL_START, ANSWER_DONE);
+    echo_feed(10);
+    wait_received(2 * ECHO_BEATS, 4000);
+    sent = u_ring.sent;
+    post_traffic_frames();
+    wait_frames_sent(sent + 2);
+    waited = 0;
+    while (!(u_source.block_open && u_source.accepted % ECHO_BEATS inside {[8:20]}) && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    u_source.paused = 1'b1;
+
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (6)
+      @(posedge ring_clk);
+    @(negedge ring_clk);
+    $display("both resets with %0d frames unanswered, %0d output beats outstanding and the input block %s",
+             u_ring.pending(), u_sink.expected.size(), u_source.block_open ? "open" : "closed");
+    u_ring.clear();
+    u_sink.expected.delete();
+    echo_last.delete();
+    keep_rest_of_block();
+    rest = u_source.beats.size();
+    u_source.block_open = 1'b0;
+    ring_post(1'b0, REG_STATUS, 32'h0, ANSWER_ANY);
+    @(posedge ring_clk);
+    ring_rst_n <= 1'b1;
+    @(negedge clk);
+    u_source.paused = 1'b0;
+    @(posedge clk);
+    rst_n <= 1'b1;
+    ring_settle();
+    check_early_status("first cycle after both resets");
+    wait_core_ready();
+
+    // the flag was cleared, so the rest of the block is taken as a block of its own
+    wait_taken(2000);
+    repeat (4)
+      @(posedge clk);
+    status_expect(STATUS_HALTED, "after both resets and the rest of the block");
+    expect_core_zeros("after both resets in traffic");
+    expect_ring_zeros("after both resets in traffic");
+    if (rest == 0) begin
+      error("no input block was open at the resets");
+    end else begin
+      load_fill_program();
+      expect_fill_length(rest, "rest of the interrupted block after both resets");
+    end
+    end_check(errors_before);
+  endtask
+
   // the reset synchronizers are bypassed in test mode; the engine still works
   task automatic smoke_in_test_mode();
     test_mode = 1'b1;
@@ -1530,8 +1803,12 @@ module vpu_tb;
   endtask
 
   task automatic run_resets();
+    resets_while_idle();
     core_reset_in_traffic();
+    core_reset_first_accesses();
     ring_reset_in_program();
+    ring_reset_in_traffic();
+    both_resets_in_traffic();
     short_core_reset();
     block_after_reset();
     core_reset_in_ring_reset();
@@ -1686,7 +1963,9 @@ module vpu_tb;
     clk_high_ns = (period_ps - period_ps / 2) / 1000.0;
 
     // loading is bound by the ring, so runs that do not test the ring itself clock it faster
-    ring_period_ns = (test == "ring" || test == "resets") ? 10.0 : 1.3;
+    // unless ring_period_ns is given, as the power workload does
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
+      ring_period_ns = (test == "ring" || test == "resets") ? 10.0 : 1.3;
     ring_half_ns = ring_period_ns / 2.0;
     watch_ports = test == "streams" || test == "ring" || test == "resets" || test == "bist";
 
