@@ -16,7 +16,7 @@ proc finish {} {
 }
 
 # every input first, so that a missing one stops the run before any figure
-set inputs [list database $::env(CHECK_DB)]
+set inputs [list database $::env(CHECK_DB) limits $::env(LIMITS)]
 set spef $::env(SPEF)
 if {$spef ne "estimate"} {
   lappend inputs parasitics $spef
@@ -25,7 +25,7 @@ set corner [string toupper $::env(CORNER)]
 set view $::env(SLICE_DIR)/vpu_slice_[string tolower $corner].lib
 lappend inputs "slice view" $view
 if {$level eq "vpu"} {
-  lappend inputs bumps $::env(BUMPS)
+  lappend inputs bumps $::env(BUMPS) "clock spread" $::env(CLOCK_SPREAD)
 }
 set missing 0
 foreach {what path} $inputs {
@@ -107,6 +107,34 @@ if {$level eq "vpu_slice"} {
 }
 judge [expr {abs($aspect_value - $aspect($level)) <= 0.02 * $aspect($level)}] \
   [format "aspect $aspect_text within 2%%" $aspect_value $die_width $die_height $aspect($level)]
+
+# die area against the level's goal; each [[goal]] table is read as key and value lines
+set stream [open $::env(LIMITS)]
+set goals {}
+set table ""
+foreach line [split [read $stream] "\n"] {
+  set line [string trim [regsub {#.*$} $line ""]]
+  if {$line eq "\[\[goal\]\]"} {
+    lappend goals {}
+    set table goal
+  } elseif {[string match {\[*} $line]} {
+    set table other
+  } elseif {$table eq "goal" && [regexp {^(\w+)\s*=\s*"?([^"]*)"?$} $line -> key value]} {
+    lset goals end [dict replace [lindex $goals end] $key $value]
+  }
+}
+close $stream
+set die_goals [lmap goal $goals {
+  if {![dict exists $goal figure] || [dict get $goal figure] ne "die_area_um2"} continue
+  expr {[dict exists $goal max] ? [string map {_ ""} [dict get $goal max]] : ""}
+}]
+set die_area [expr {$die_width * $die_height}]
+if {[llength $die_goals] != 1 || ![string is double -strict [lindex $die_goals 0]]} {
+  judge 0 "die area [format %.0f $die_area] um2, but $::env(LIMITS) holds no single die_area_um2 goal with a max ([llength $die_goals] found)"
+} else {
+  set die_goal [lindex $die_goals 0]
+  judge [expr {$die_area <= $die_goal}] [format "die area %.0f um2, goal at most %.0f um2" $die_area $die_goal]
+}
 
 # channels between the slices, which stand in one row
 if {$level eq "vpu"} {
@@ -393,6 +421,49 @@ if {$level eq "vpu_slice"} {
     judge [expr {abs($skew) <= $skew_limit}] \
       [format "%s clock: top %.1f ps + slice %.1f ps = %.1f ps insertion, %+.1f ps against the top's registers, target within %.1f ps" \
         [$inst getName] $pin_latency $view_mean $insertion $skew $skew_limit]
+  }
+}
+
+# a path between any two registers of the two levels sees the difference of their arrivals as skew,
+# and the port budgets allow the port registers 5% of the period (45.5 ps) around the mean, so the
+# spread over all of them is held to about that; a project target, not a specification limit
+set clock_spread_limit 50.0
+
+# clock spread over the registers of both levels, from the flat timing session in func at SS
+if {$level eq "vpu"} {
+  set spread_file $::env(CLOCK_SPREAD)
+  if {[file mtime $spread_file] < [file mtime $::env(CHECK_DB)]} {
+    judge 0 "clock spread file $spread_file is older than the database"
+  }
+  set stream [open $spread_file]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  set unread {}
+  if {[lindex $lines 0] ne "clock clk, mode func, corner SS" || [lindex $lines 1] ne "level registers earliest_ps latest_ps mean_ps"} {
+    lappend unread [lindex $lines 0]
+  }
+  set spread_rows {}
+  foreach line [lrange $lines 2 end] {
+    set fields [regexp -all -inline {\S+} $line]
+    lassign $fields name count earliest latest mean
+    if {[llength $fields] != 5 || ![string is integer -strict $count] || ![string is double -strict $earliest] ||
+        ![string is double -strict $latest] || ![string is double -strict $mean]} {
+      lappend unread $line
+      continue
+    }
+    dict set spread_rows $name [lrange $fields 1 end]
+  }
+  set slice_rows [llength [lsearch -all -not -regexp [dict keys $spread_rows] {^(top|all)$}]]
+  if {[llength $unread] || ![dict exists $spread_rows top] || ![dict exists $spread_rows all] || $slice_rows != 4} {
+    judge 0 [string trim "clock spread file $spread_file unread: rows for top, all and four slices expected, $slice_rows slices, [llength $unread] lines unread [lrange $unread 0 2]"]
+  } else {
+    dict for {name row} [dict remove $spread_rows all] {
+      puts [format "note  clock arrival at %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $name {*}$row]
+    }
+    lassign [dict get $spread_rows all] count earliest latest mean
+    judge [expr {$latest - $earliest <= $clock_spread_limit}] \
+      [format "clock spread %.1f ps over the %d registers of both levels at SS, %.1f to %.1f ps, mean %.1f ps, target at most %.1f ps" \
+        [expr {$latest - $earliest}] $count $earliest $latest $mean $clock_spread_limit]
   }
 }
 

@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner [string toupper $::env(CORNER)]
 set mode $::env(MODE)
 set summary_file $::env(SUMMARY)
+set spread_file $::env(SPREAD)
+file delete $spread_file
 sta::set_thread_count $::env(NUM_THREADS)
 set failures {}
 set lines {}
@@ -42,6 +44,12 @@ foreach {what path} $inputs {
     fail "$what $path is missing"
   }
 }
+# each corner with its own extraction, as sign-off names the files
+foreach {what path} [list "top parasitics" $::env(TOP_SPEF) "slice parasitics" $::env(SLICE_SPEF)] {
+  if {[string toupper [file rootname [file tail $path]]] ne $corner} {
+    fail "$what $path are not those of corner $corner"
+  }
+}
 if {[llength $failures]} {
   finish
 }
@@ -52,9 +60,31 @@ suppress_msg 1212
 suppress_msg 1010
 
 # cells and memories at the corner; the slice comes from its own netlist, never its view
+# OpenSTA drops the unconditional rising arc from CLK to GCLK of the kit's clock gates while one of
+# their conditional falling arcs holds, as with SE at 1 in shift mode, and every register behind a
+# gate then goes unclocked; the gates are read without those conditions, from copies of the
+# sequential libraries written beside the summary
+set liberty_dir [file rootname $summary_file]_liberty
+file mkdir $liberty_dir
 foreach lib [concat [cell_libs $corner] [sram_libs]] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    set gates [regexp -all {cell \(ICG} $text]
+    set conditions [regsub -all {(timing_type : combinational_(?:rise|fall);\s*)when : "[^"]*";} $text {\1} text]
+    if {$gates == 0 || $conditions != 2 * $gates} {
+      fail "[file tail $lib]: $conditions conditional arcs in $gates clock gates, expected two per gate"
+      finish
+    }
+    set lib [file join $liberty_dir [file tail $lib]]
+    set stream [open $lib w]
+    puts -nonewline $stream $text
+    close $stream
+  }
   read_liberty $lib
 }
+say "libraries: [llength [cell_libs $corner]] cell libraries at $corner, clock gates without arc conditions, [llength [sram_libs]] SRAM views (typical only)"
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(SLICE_NETLIST)
 if {[catch {link_design vpu} message]} {
@@ -215,6 +245,52 @@ foreach {check side} {setup max hold min} {
   if {$wns < 0} {
     fail "$check slack [ps $wns] ps"
   }
+}
+
+# clock spread over the registers of both levels on clk, midway between early and late, without
+# the SRAMs; the targets check judges it from this file, which is written only when every
+# register has its clock
+set latencies [::clock_arrival::latencies $sram_masters]
+set clocked 0
+dict for {clock pins} $latencies {
+  incr clocked [dict size $pins]
+}
+set register_pins [lmap pin [all_registers -clock_pins] {
+  if {[get_property [$pin instance] ref_name] in $sram_masters} continue
+  set pin
+}]
+if {$clocked < [llength $register_pins] || ![dict exists $latencies clk]} {
+  fail "[expr {[llength $register_pins] - $clocked}] of [llength $register_pins] registers without a clock arrival, so no clock spread"
+} else {
+  set arrivals {}
+  dict for {pin corners} [dict get $latencies clk] {
+    set level [lindex [split [get_full_name $pin] /] 0]
+    if {$level ni $slices} {
+      set level top
+    }
+    dict lappend arrivals $level [sta::time_sta_ui [lindex [dict values $corners] 0]]
+  }
+  set rows {}
+  foreach level [concat top $slices] {
+    if {![dict exists $arrivals $level]} {
+      fail "no register of $level on clk"
+      continue
+    }
+    lappend rows $level [dict get $arrivals $level]
+  }
+  lappend rows all [concat {*}[dict values $arrivals]]
+  set stream [open $spread_file w]
+  puts $stream "clock clk, mode $mode, corner $corner"
+  puts $stream "level registers earliest_ps latest_ps mean_ps"
+  foreach {level values} $rows {
+    set earliest [format %.1f [tcl::mathfunc::min {*}$values]]
+    set latest [format %.1f [tcl::mathfunc::max {*}$values]]
+    set mean [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+    puts $stream "$level [llength $values] $earliest $latest $mean"
+    say [format "clock arrival at %s: %d registers, %s to %s ps, spread %.1f ps, mean %s ps" \
+      $level [llength $values] $earliest $latest [expr {$latest - $earliest}] $mean]
+  }
+  close $stream
 }
 
 # clock latency at the register behind a path pin, midway between early and late, or empty at a port
