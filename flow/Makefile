@@ -1,4 +1,6 @@
 NUM_THREADS ?= 8
+# the top's router takes two hours on eight threads; its runs repeat at this count only
+TOP_THREADS ?= 12
 OPENROAD ?= openroad
 YOSYS ?= yosys
 CLOCK_PERIOD_PS ?= 909
@@ -17,7 +19,7 @@ SLICE_COMMON := flow/settings.tcl flow/load.tcl $(SLICE_SDC)
 TOP_COMMON := flow/settings.tcl flow/load.tcl $(TOP_SDC)
 
 SLICE_ENV := LEVEL=vpu_slice LEVEL_DIR=$(SLICE_DIR) SDC_FILE=constraints/vpu_slice_func.sdc NUM_THREADS=$(NUM_THREADS)
-TOP_ENV := LEVEL=vpu LEVEL_DIR=$(TOP_DIR) SLICE_DIR=$(SLICE_DIR) SDC_FILE=constraints/vpu_func.sdc NUM_THREADS=$(NUM_THREADS)
+TOP_ENV := LEVEL=vpu LEVEL_DIR=$(TOP_DIR) SLICE_DIR=$(SLICE_DIR) SDC_FILE=constraints/vpu_func.sdc NUM_THREADS=$(TOP_THREADS)
 
 # $(1) environment, $(2) script, $(3) target; the log and the runtime go beside the target
 define openroad_stage

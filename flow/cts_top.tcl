@@ -1,6 +1,7 @@
 set multi_corner 1
 set input_db $::env(LEVEL_DIR)/4_scan.odb
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] top_repair.tcl]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -88,6 +89,80 @@ proc delay_chain {loads count} {
     $iterm disconnect
     $iterm connect $net
   }
+}
+
+# leaf trim: the tree builder left the register leaves spread over 106 ps at SS, the late ones a
+# leaf chain west of the slice row (run T10's first tree), so each leaf that lies early of the
+# late end gets delay buffers ahead of its driver's clock input, in rounds that learn the delay
+# of a buffer stage; a leaf driven by a clock gate is delayed ahead of the gate. The count is
+# rounded rather than cut, since neighbouring leaves a whole stage apart gave the scan chains'
+# shift paths 300 more hold buffers
+proc leaf_groups {scene} {
+  set groups [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    dict lappend groups [$driver getName] [sta::time_sta_ui [dict get $corners $scene]]
+  }
+  return $groups
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "no clock input on [$inst getName]"
+}
+
+set trim_buffers 0
+set stage_delay 18.0
+set trim_history {}
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set groups [leaf_groups $slow]
+  set arrivals [lsort -real [concat {*}[dict values $groups]]]
+  set target [lindex $arrivals [expr {int([llength $arrivals] * (1.0 - $leaf_trim_late_share))}]]
+  lappend trim_history [format "round %d: %d leaves, registers %.1f to %.1f ps, target %.1f" $round [dict size $groups] \
+    [lindex $arrivals 0] [lindex $arrivals end] $target]
+  puts [lindex $trim_history end]
+  set added 0
+  set moved {}
+  dict for {name values} $groups {
+    set early [expr {$target - [mean $values]}]
+    set count [expr {int(round($early / $stage_delay))}]
+    if {$count < 1} {
+      continue
+    }
+    delay_chain [list [clock_input [$block findInst $name]]] $count
+    incr added $count
+    lappend moved $name $early $count
+  }
+  incr trim_buffers $added
+  puts "  $added delay buffers ahead of [expr {[llength $moved] / 3}] leaves"
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set after [leaf_groups $slow]
+  set gains {}
+  foreach {name early count} $moved {
+    lappend gains [expr {([mean [dict get $after $name]] - [mean [dict get $groups $name]]) / $count}]
+  }
+  set stage_delay [expr {max(5.0, [mean $gains])}]
+  puts [format "  delay of a stage %.1f ps" $stage_delay]
 }
 
 # the slices' branch: from the clock port up to the middle of the slice row, a buffer for each
@@ -361,6 +436,9 @@ step_done hold_repair
 
 write_db $out/5_cts.odb
 
+# the summary and reports; an error there is printed whole before the stage fails, since the
+# database is already written
+if {[catch {
 # summary at both corners, propagated clocks
 set summary [open $out/5_cts_summary.txt w]
 puts $summary "parasitics placement"
@@ -412,6 +490,10 @@ foreach inst [$block getInsts] {
 }
 puts $summary "clock_buffers $clock_buffers"
 puts $summary "clock_delay_buffers $delay_buffers"
+puts $summary "clock_trim_buffers $trim_buffers"
+foreach line $trim_history {
+  puts $summary "leaf_trim $line"
+}
 puts $summary "hold_buffers $hold_buffers"
 puts $summary "repair_cells_added $repair_cells"
 
@@ -440,3 +522,7 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file
 report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+} message]} {
+  puts $::errorInfo
+  error $message
+}

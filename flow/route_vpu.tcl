@@ -8,3 +8,6 @@ set clock_bottom_layer M5
 # the earlier, denser placement still overflowed after 14 of the router's extra iterations,
 # while on the placement of run T8 0.35 routed without overflow after seven
 set layer_adjustments [list M2-$top_layer 0.25 M2 0.35]
+
+# the top frees test_mode as well as the scan enable for its repairs
+source [file join [file dirname [info script]] top_repair.tcl]

@@ -114,6 +114,9 @@ set repair_max_fanout 32
 
 # clock tree: each SRAM's clock buffer taps the register tree this many levels above a leaf
 set sram_clock_tap_depth 2
+# share of the registers left later than the leaf trim's target: the trim pads the early leaves up
+# to the rest, and chasing the last few would add a stage to every leaf
+set leaf_trim_late_share 0.02
 
 # repair margins in ps; setup lost 28 ps from the tree to extracted wires
 set cts_setup_margin 30
@@ -131,9 +134,10 @@ foreach flavor {L R SL} {
   lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 
-# final database: the slice's comes from its ECO stage, the top's straight from routing
+# final database: each level's comes from its ECO stage (the slice's swaps Vt only; the top's
+# repairs and routes again)
 set final_source(vpu_slice) 6_eco.odb
-set final_source(vpu) 6_route.odb
+set final_source(vpu) 6_eco.odb
 
 # reports
 set slvt_limit 0.35

@@ -1,4 +1,4 @@
-.PHONY: top_scan top_scan_check top_cts top_route top_final bump_map
+.PHONY: top_scan top_scan_check top_cts top_route top_eco top_final bump_map
 
 # scan chains of the top's own flops
 top_scan: $(TOP_DIR)/4_scan.odb
@@ -18,7 +18,7 @@ top_cts: $(TOP_DIR)/5_cts_summary.txt
 # the stage writes its summary and reports after the database
 $(TOP_DIR)/5_cts_summary.txt: $(TOP_DIR)/5_cts.odb
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_scan.odb flow/cts_top.tcl $(TOP_COMMON) $(SLICE_DIR)/vpu_slice_ss.lib $(SLICE_DIR)/vpu_slice_ff.lib
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_scan.odb flow/cts_top.tcl flow/top_repair.tcl $(TOP_COMMON) $(SLICE_DIR)/vpu_slice_ss.lib $(SLICE_DIR)/vpu_slice_ff.lib
 	$(call openroad_stage,$(TOP_ENV),flow/cts_top.tcl,$@)
 
 # routing by the levels' common stage
@@ -27,8 +27,20 @@ top_route: $(TOP_DIR)/6_route_summary.txt
 # the stage writes its summary, reports and picture after the database
 $(TOP_DIR)/6_route_summary.txt: $(TOP_DIR)/6_route.odb
 
-$(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/route.tcl flow/route_vpu.tcl $(TOP_COMMON)
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/5_cts.odb flow/route.tcl flow/route_vpu.tcl flow/top_repair.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV),flow/route.tcl,$@)
+
+# repair on the extracted routes at both corners, and routing again of the nets it touched
+top_eco: $(TOP_DIR)/6_eco_summary.txt
+
+# the stage writes its summary, reports and picture after the database
+$(TOP_DIR)/6_eco_summary.txt $(TOP_DIR)/6_eco.spef: $(TOP_DIR)/6_eco.odb
+
+# the stage reads the parasitics that routing wrote after its database
+$(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef flow/eco_top.tcl flow/top_repair.tcl $(TOP_COMMON)
+	$(call openroad_stage,$(TOP_ENV),flow/eco_top.tcl,$@)
 
 # final database and its views by the levels' common stage, and the GDS with the slice's
 # layout merged in
@@ -37,7 +49,7 @@ top_final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 # the stage writes the DEF, netlist, parasitics and constraints after the database
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.sdc: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_route.odb flow/final.tcl $(TOP_COMMON)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_eco.odb flow/final.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV),flow/final.tcl,$@)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/gds.py

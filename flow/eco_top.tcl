@@ -1,0 +1,166 @@
+set ::clock_tree_built 1
+set multi_corner 1
+set input_db $::env(LEVEL_DIR)/6_route.odb
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] top_repair.tcl]
+
+set block [ord::get_db_block]
+set top_layer $top_routing_layer($level)
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+step_done load
+
+# the routing stage's extracted parasitics at both corners
+foreach scene $corners {
+  read_spef -corner $scene $out/6_route.spef
+}
+proc eco_slacks {} {
+  global corners
+  set slacks {}
+  foreach scene $corners {
+    lappend slacks $scene [corner_slack $scene max] [corner_tns $scene max] [corner_slack $scene min] [corner_tns $scene min]
+  }
+  return $slacks
+}
+# violations of each electrical limit, counted from the report (the tool's own counters crash
+# on a fanout check here)
+proc electrical_count {} {
+  set counts {}
+  foreach kind {slew capacitance fanout} {
+    sta::redirect_string_begin
+    report_check_types -max_$kind -violators
+    set text [sta::redirect_string_end]
+    lappend counts [regexp -all -line {\(VIOLATED\)$} $text]
+  }
+  return $counts
+}
+set before_slacks [eco_slacks]
+set before_electrical [electrical_count]
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $out/6_eco_input_timing.rpt
+report_checks -path_delay min -corner ss -group_path_count 5 -digits 1 >> $out/6_eco_input_timing.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 >> $out/6_eco_input_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/6_eco_input_timing.rpt
+step_done input_timing
+
+# each net's pins and the places of their cells, to find the nets that the repair touches
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+set signatures_before [net_signatures $block]
+set cells_before_repair [llength [$block getInsts]]
+set masters_before_repair [instance_masters $block]
+global_route -start_incremental
+
+# slew, capacitance and fanout, then setup by sizing, Vt and buffering, then hold at both
+# corners with the ports' own pass, all on the extracted wires of the untouched nets
+repair_design_with_scan_enable
+step_done repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+step_done repair_setup
+repair_hold_in_two_passes $hold_margin $port_hold_margin $port_setup_margin
+step_done repair_hold
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
+
+legalize_changed_cells $block $masters_before_repair
+check_placement
+
+# wires of every net whose pins changed or whose cells moved are routed again
+set signatures_after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $signatures_after {
+  if {[dict exists $signatures_before $name] && [dict get $signatures_before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "nets to route again: $rerouted"
+global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
+global_connect
+step_done global_route
+
+# an untouched net whose pin lost its access point stops the router (DRT-1231): its wires
+# are routed again too, once
+set route_args [list -output_drc $out/6_eco_drc.rpt -verbose 1]
+if {[catch {detailed_route {*}$route_args} message]} {
+  puts "detailed route stopped: $message"
+  set retried 0
+  foreach {match name} [regexp -all -inline {net ([^ ,\]]+)} $message] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr retried
+    }
+  }
+  if {!$retried} {
+    error "detailed route failed and names no routed net: $message"
+  }
+  puts "nets routed again after the stop: $retried"
+  detailed_route {*}$route_args
+}
+set violations [drt::detailed_route_num_drvs]
+step_done detailed_route
+
+filler_placement $filler_masters
+global_connect
+check_placement
+write_db $out/6_eco.odb
+step_done write
+
+# parasitics of the new wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/6_eco.spef
+foreach scene $corners {
+  read_spef -corner $scene $out/6_eco.spef
+}
+set after_slacks [eco_slacks]
+set after_electrical [electrical_count]
+step_done extract_timing
+
+set report_file $out/6_eco_timing.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_file
+report_checks -path_delay min -corner ss -group_path_count 5 -digits 1 >> $report_file
+report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+
+set summary [open $out/6_eco_summary.txt w]
+foreach {stage slacks electrical} [list input $before_slacks $before_electrical eco $after_slacks $after_electrical] {
+  foreach {scene setup tns hold hold_tns} $slacks {
+    puts $summary [format "%s_%s_setup_wns_ps %.1f" $stage $scene $setup]
+    puts $summary [format "%s_%s_setup_tns_ps %.1f" $stage $scene $tns]
+    puts $summary [format "%s_%s_hold_wns_ps %.1f" $stage $scene $hold]
+    puts $summary [format "%s_%s_hold_tns_ps %.1f" $stage $scene $hold_tns]
+  }
+  lassign $electrical slew capacitance fanout
+  puts $summary "${stage}_slew_violations $slew"
+  puts $summary "${stage}_capacitance_violations $capacitance"
+  puts $summary "${stage}_fanout_violations $fanout"
+}
+puts $summary "repair_cells_added $repair_cells"
+puts $summary "nets_routed_again $rerouted"
+puts $summary "detailed_violations $violations"
+foreach {name seconds} $step_times {
+  puts $summary "runtime_${name}_s $seconds"
+}
+close $summary
+
+save_image -width $picture_width($level) -display_option {Nets/Power false} -display_option {Nets/Ground false} $out/6_eco.png
