@@ -25,22 +25,78 @@ Levels and units
    * - Level
      - Module
      - Instances
-     - Estimated cells
+     - Planned cells, synthesized
      - Macros
    * - slice
      - ``vpu_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 27,000
+     - 20,000
      - 4 x ``fakeram_256x64`` (sample banks)
    * - top
      - ``vpu``
      - 1
-     - 18,000
+     - 27,000
      - ``fakeram_256x128`` (program memory), ``fakeram7_256x256`` (lookup
        table)
 
 The parameter ``LANES_PER_SLICE`` is 2, so the engine has eight lanes. It may
 only be lowered to 1, and only if synthesis of the slice exceeds 40,000 cells.
+
+The plan first estimated about 27,000 cells for the slice and 18,000 for the
+top. Synthesis with two lanes gave 20,142 cells for the slice (run S9) and
+27,250 for the top (run T9), because the top's storage is larger than
+estimated (the output FIFO, the skid buffers, the ring's staging rows and the
+trip pipeline's flops) and the lanes are smaller. The planned sizes are
+therefore about 20,000 cells for the slice and 27,000 for the top, as
+synthesized. The locked size limits of sign-off, set at twice the first
+estimates, are unchanged.
+
+Cells as placed
+~~~~~~~~~~~~~~~
+
+The block is counted with every standard cell once: each slice instance
+contributes its own cells, and the top its cells outside the slices. The
+counts hold the logic, the clock trees' buffers and dummy loads, and the hold
+and repair buffers. Taps, endcaps, fill and decap are counted apart, and so
+are the 18 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Synthesized, each
+     - Placed, each
+     - Placed, all instances
+     - Run
+   * - slice
+     - 4
+     - 20,142
+     - 22,722
+     - 90,888
+     - S9
+   * - top
+     - 1
+     - 27,250
+     - 35,045
+     - 35,045
+     - T9
+   * - block
+     -
+     - 107,818 in all
+     -
+     - 125,933
+     - S9, T9
+
+The block holds 125,933 placed standard cells, against about 126,000 planned.
+The slice's 22,722 include 1,686 hold buffers, 241 clock buffers and 181
+dummy loads of its tree (S9). The top's 35,045 include 2,689 hold buffers
+from the clock-tree stage and 1,430 from the repair on global routes (T9).
+Its clock buffers and dummy loads are not recorded apart.
+
+Taps, fill and decap are not yet measured for S9 and T9. An earlier build of
+the slice (S8) had 1,437 taps and 140,700 fillers. The number of decap and
+fill cells in the top's channels is not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -638,17 +694,79 @@ Slice port budgets
 Every slice port is registered on the slice side, so the slice's share of a
 port path is only its pin, wire and buffers to or from the register. The top's
 share is a strip register, its logic and up to about 330 um of wire. The
-slice's constraints give the top at least half the period at every port and
-more where the top's placed paths need it: 50% for ``bank_`` and ``ctl_``
-inputs (the top's paths measured 333 and 378 ps), 70% for ``lane_`` (566 ps),
-75% for the ``strm_`` inputs (632 ps from the stream input at the west end to
-the far slice), 50% for ``rd_``, ``res_`` and ``strm_rdata`` outputs (up to
-332 ps), and 80% for ``red_`` (669 ps to the tree at the strip's centre).
-These figures come from the top placed with the slice's abstract before the
-clock tree, so they are estimates. The ``strm_`` inputs were first given 80%,
-which left the slice 182 ps at SS for the pin, the hold buffers that the fast
-corner needs with a minimum input delay of zero, and the register, and the
-first routed slice missed setup there by 20.5 ps.
+slice's constraints give the top at least half the period at every port, and
+more where the top's placed paths need it. Shares count from the mean clock
+arrival at the slice's registers. Every minimum delay is zero, every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Top's share
+     - Top (ps)
+     - Slice (ps)
+     - Top's placed path (ps)
+   * - ``bank_*``
+     - in
+     - 50%
+     - 454.5
+     - 454.5
+     - 333
+   * - ``ctl_*``
+     - in
+     - 50%
+     - 454.5
+     - 454.5
+     - 378
+   * - ``lane_*``
+     - in
+     - 70%
+     - 636.3
+     - 272.7
+     - 566
+   * - ``strm_en``, ``strm_we``, ``strm_sel``, ``strm_addr``,
+       ``strm_wdata``
+     - in
+     - 75%
+     - 681.8
+     - 227.3
+     - 632, from the stream input at the west end to the far slice
+   * - ``rd_*``, ``res_*``, ``strm_rdata``
+     - out
+     - 50%
+     - 454.5
+     - 454.5
+     - up to 332
+   * - ``red_*``
+     - out
+     - 80%
+     - 727.2
+     - 181.8
+     - 669, to the tree at the strip's centre
+   * - ``rst_n``, ``mbist_start``, ``mbist_done``, ``mbist_fail``
+     - in, out
+     - 50%
+     - 454.5
+     - 454.5
+     - not measured
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, out
+     - 50%
+     - 454.5 (``func``), 5,000 (``shift``)
+     - 454.5, 5,000
+     - not measured
+
+The placed paths were measured on the top's placement with the slice's
+abstract, before any clock tree, in the placement runs up to T3, so they are
+estimates. The ``strm_`` inputs were first given 80%, which left the slice 182
+ps at SS for the pin, the hold buffers that the fast corner needs with a
+minimum input delay of zero, and the register, and the first routed slice
+(S8) missed setup there by 20.5 ps. With 75% the slice passed sign-off in S9
+with a port skew of 24.0 ps. Sign-off times the top against the slice's
+Liberty view and does not compare the budgets of the two levels, which the
+flat timing of both levels does (see Clock trees).
 
 Clock trees
 ~~~~~~~~~~~
@@ -662,6 +780,91 @@ above hold on both sides of every slice port. Each SRAM's clock pin hangs on a
 leaf of its level's register tree through a buffer of its own rather than on a
 separate macro tree, because a macro tree clocks the SRAMs far from the
 registers that drive their inputs.
+
+Both trees are built for M5 wires. The slice's routes on M2 to M6 and the
+top's on M5 to M7, whose resistance is about half that of M2 and M3. The top's
+tree gives the slices a branch of their own from the ``clk`` port: a buffer at
+the port, a trunk below the middle of the slice row, a buffer for each pair of
+slices and one below each slice's clock pin, so that all four see the same
+wire. The tree stage then balances that branch against the top's registers on
+slice port paths, at SS and FF together, by delay buffers ahead of the register
+tree or of the slices' trunk. In T9 the register tree took three.
+
+Repair keeps 30 ps of setup margin after the tree, since the slice lost 28 ps
+from the tree to extracted wires, and 15 ps at global route. Hold is repaired
+with 10 ps of margin, and at the port registers with 3 ps of hold and 5 ps of
+setup margin, using SLVT buffers only there.
+
+The trees as built measure as follows. Figures marked T9 will change with the
+top's next build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run
+   * - slice, register arrival
+     - 254 to 297 ps, mean 270 ps
+     - not recorded
+     - S9
+   * - slice, SRAM clock arrival
+     - 291 to 303 ps
+     - not recorded
+     - S9
+   * - slice, clock skew, port skew, clock slew (sign-off)
+     - 40.9, 24.0, 17.0 ps
+     -
+     - S9
+   * - slice, insertion delay in its Liberty views
+     - 225.6 ps
+     - 140.9 ps
+     - S9's views, read in T6 and T9
+   * - top, mean register arrival (sign-off)
+     - 498 ps
+     - not recorded
+     - T9
+   * - top, register clock spread after the tree stage
+     - 90.1 ps
+     - 64.2 ps
+     - T9
+   * - top, clock skew and clock slew (sign-off)
+     - 141 ps, 58 ps
+     - not recorded
+     - T9
+   * - top, port skew against 45.45 ps (sign-off)
+     - 48.8 ps, 50 of 418 port registers over
+     - not recorded
+     - T9
+   * - top, arrival at the slices' clock pins
+     - 264.2 to 276.5 ps
+     - not recorded
+     - T9
+   * - slices' registers against the top's register mean (498.2 ps)
+     - -8.4 to +3.9 ps
+     - not recorded
+     - T9
+   * - slices against the top's port registers after the tree stage
+     - 14.0 to 14.6 ps late
+     - 11.2 to 11.7 ps early
+     - T9
+
+The slice's Liberty views are written without a driving cell on the clock
+port, while the slice's own constraints drive every input with a
+``BUFx2_ASAP7_75t_R``. The rest of the 44 ps between the views' 225.6 ps and
+the 270 ps mean of S9's register arrivals is not yet accounted for. The window
+is met at SS for each slice's mean (T9), but not between single registers.
+Flat timing of both levels (T9) finds the read crossbar's select registers
+clocked about 73 ps after the slices' registers that they feed, which gives
+setup -93.6 ps at SS in ``func`` against -44.2 ps in the top's own run, since
+the slice's view carries one insertion delay for all its registers. The port skew of the top is over its
+limit at the stream input's skid registers, which are clocked up to 49 ps
+after the port registers' mean. The ``ring_clk`` trees' figures are not
+recorded.
+
+Resets
+~~~~~~
 
 Both resets are active low and synchronous to their own clock, and each passes
 through a two-flop reset synchronizer in its domain that ``test_mode``
@@ -729,24 +932,138 @@ and must be reloaded.
 Floorplan
 ---------
 
-The slice is about 72 by 144 um, 1:2 and tall, sized so that cells and macros
-fill 54% of its core after placement. Its four SRAMs (16.72 by 42 um, pins on
-one edge on M4) stand in two stacks of two against the west and east core
-edges at the north end, mirrored so that their pins face the central spine.
-The spine holds the bank wrappers and role select. The two lanes fill the
-south half next to the pin edge, because operands and results cross that
-edge every cycle. All slice signal pins are on its south edge.
+Slice
+~~~~~
 
-The top is a 2.5:1 rectangle of about 510 by 204 um. The four slices stand in
-a row against the north edge with 12 um channels. A strip of about 56 um along
-the south edge holds the crossbars, address generators, reduction tree and
+The slice is 1:2 and tall. Its core is sized from the synthesized netlist so
+that cells and macros fill 54% of it after placement::
+
+    core area = (1.10 x synthesized cell area + 2,809 um2) / 0.54
+
+The four banks (16.72 by 42 um each) take the 2,809 um2, and the factor 1.10
+allows for the scan flops, taps and repair buffers that the flow adds after
+synthesis. The core's width is the square root of half that area in whole
+sites (0.054 um), the die adds a margin of 1.08 um on each side, and the die's
+height is twice its width in whole rows (0.27 um).
+
+The banks, whose pins lie on one edge on M4, stand in two stacks of two
+against the west and east core edges at the north end. The west stack is
+mirrored (``MY``) and the east stack is not (``R0``), so that the pins of all
+four face the central spine. Each bank's origin lies on a row and on the M4
+pitch, so that its pins sit on tracks, and a halo of 2.16 um keeps cells off
+its edges. The spine is meant for the bank wrappers and role select and the
+south half for the two lanes, next to the pin edge, because operands and
+results cross that edge every cycle. No fence holds them there.
+
+All 658 signal pins lie on the south edge on M5, on every second track
+(0.096 um), in the order of the data flow to the strip from west to east:
+``bank_``, ``rd_``, ``lane_``, ``ctl_``, the clock, reset, test and BIST pins,
+``res_``, ``red_`` and ``strm_``. The supply pins are the M6 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - As built
+     - Run
+   * - die
+     - 1:2
+     - 73.01 x 146.07 um (1:2.001), 10,664 um2
+     - S9
+   * - core
+     -
+     - 70.85 x 143.91 um, 10,195.7 um2
+     - S9
+   * - utilization, cells, taps and macros
+     - 54%
+     - 54.8%
+     - S9
+   * - cell area without macros
+     -
+     - 2,731.58 um2
+     - S9
+
+Top
+~~~
+
+The top is a 2.5:1 rectangle, long east to west. Its height follows from the
+slice row against the north edge and a strip of 56 um below it, in whole rows
+with margins of 2.16 um, and its width from the ratio, in whole sites::
+
+    height = 4.32 + 0.27 x ceil((146.07 + 56) / 0.27)       = 206.55 um
+    width  = 4.32 + 0.054 x round((2.5 x 206.55 - 4.32) / 0.054) = 516.40 um
+
+The slices stand in one row against the north core edge. Their pitch is the
+slice width plus the 12 um channel, rounded down to 0.432 um, the common step
+of sites (0.054 um) and M5 tracks (0.048 um), so that every slice lands on the
+top's rows and its pins on the top's tracks. That gives a pitch of 84.672 um
+and channels of 11.66 um. The row of four slices is 327.02 um long and
+centred, which leaves about 92 um of core at each end. The strip below the row
+is 56.16 um (208 rows) high.
+
+The strip holds the crossbars, address generators, reduction tree and
 accumulator, BIST controller and ring node. Its height follows from the
 horizontal wiring at its centre: about 512 read-crossbar wires, 256
 write-crossbar wires, 256 stream wires and about 250 control wires, at about
-22 usable tracks per um on M4 and M6, which need about 58 um. The west end
-holds the stream input and the lookup table, next to the strip, and the east
-end holds the stream output, the program memory and the sequencer. Channels
-hold no logic but decap and the grid's via stacks.
+22 usable tracks per um on M4 and M6, which need about 58 um. It was planned
+at 56 um, and the trial global route of T3 kept it there. It routed without
+overflow, with the strip's
+centre near full capacity and the rest at about half. A lower strip would
+overflow there, and a higher one would change the die, which the ratio and
+the slice row fix. In T9 the global route needed 34 of its 50 extra
+iterations to reach zero overflow, so the margin is thin.
+
+The west end holds the stream input and the lookup table, next to the strip,
+and the east end holds the stream output, the program memory and the
+sequencer. The lookup table (33.25 by 84 um) stands in the south-west corner
+of the core, mirrored, and the program memory (16.72 by 84 um) in the
+south-east corner, unturned, so that both face the strip with their pins.
+Both are taller than the strip and rise beside the slice row. During global
+placement, fences hold the stream input and the lookup path in the west end
+and the stream output and the sequencer in the east end. The top is placed at
+a density of 0.35, so that its logic spreads over the strip.
+
+Channels hold no logic but decap and the grid's via stacks. After the taps,
+every free site in the channels' rows takes a decap or filler cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - As built
+     - Run
+   * - die
+     - 2.5:1
+     - 516.40 x 206.55 um (2.500:1), 106,663 um2
+     - T9
+   * - core
+     -
+     - 512.08 x 202.23 um, 103,558 um2
+     - T9
+   * - utilization, cells, taps and macros
+     -
+     - 50.0%
+     - T9
+   * - channels
+     - at most 12 um
+     - 11.66 um
+     - T9
+   * - strip height, in the core
+     - 56 um
+     - 56.16 um
+     - derived from the die
+   * - cell area without macros
+     -
+     - 4,690.74 um2
+     - T9
+   * - signal pins on their edges
+     - all
+     - 369 of 369
+     - T9
+
+The pins of the top and their places are given in the integration notes.
 
 Power grid
 ----------
@@ -754,20 +1071,104 @@ Power grid
 The supply is 0.7 V. The slice has M1 and M2 followpins, M5 straps that also
 cross the SRAMs to reach their M4 supply pins, and M6 straps that are its
 block pins. The top adds M7 straps over the whole die, landing on the slices'
-M6 pins, and M8 and M9 meshes fed from bumps. VDD and VSS bumps alternate on a
-50 um area array over the whole block.
+M6 pins, and M8 and M9 meshes fed from bumps. Every strap comes as a pair of
+one VDD and one VSS strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Slice
+     - Top
+   * - M1, M2
+     - followpins, 0.018 um
+     - followpins, 0.018 um
+   * - M5
+     - 0.12 um, 0.072 um apart, pairs every 5.4 um, placed clear of the bank
+       edges, and one more pair at the east edge
+     - 0.12 um, 0.072 um apart, pairs every 5.4 um, placed clear of the
+       memories' edges
+   * - M6
+     - 0.288 um, 0.096 um apart, pairs every 5.4 um, the block's supply pins
+     - 0.288 um, 0.096 um apart, pairs every 5.4 um
+   * - M7
+     -
+     - 0.544 um, 0.544 um apart, pairs every 10.8 um, landing on the slices'
+       M6 pins
+   * - M8, M9
+     -
+     - 1.6 um, 2.4 um apart, pairs every 25 um, M8 east to west and M9 north
+       to south, to the die edge
+
+The extra M5 pair at the slice's east edge was added after S8, whose worst
+drop sat among the stream inputs' hold buffers 5 um east of the last pair.
+The vias above M6 use a cut pitch of 0.08 um (0.114 um between M8 and M9),
+because the default arrays break the deck's cut spacing.
+
+VDD and VSS bumps alternate on a 50 um area array centred on the die. On the
+top's die that is 10 columns by 4 rows, 40 bumps, with VDD at the south-west
+bump. An M9 pair runs under each bump column and one midway, and an M8 pair
+likewise under each row. Each bump's pin lies on the nearest M9 strap of its
+own net, 2 um from the bump's centre. The meshes run to the die edge so that
+the outer bumps land on full straps, but the supply enters only at the bumps.
+The integration notes give the bump map.
 
 The drop limit is 3% of 0.7 V per rail at 1.25 times peak power, which is 2.4%
 at peak power, since a static drop scales with current. The drops of the two
-levels add, so the slice gets 0.4% and the top 2.0% at peak. SRAM power at
-one access per cycle is 2.5 mW per ``fakeram_256x64``, 4 mW for the program
-memory and 7 mW for the lookup table. The kit's Liberty already gives each
-clocked macro 2.96 mW of clock energy at 1.1 GHz, which covers a bank's
-estimate, so only the program memory and the lookup table get their estimates
-added.
+levels add, so the slice gets 0.4% (2.8 mV) and the top 2.0% (14.0 mV) at
+peak, 0.5% and 2.5% at 1.25 times peak. The top gets the larger share because
+the bumps of one rail stand 71 to 100 um apart on the alternating array and
+M9 is thin.
+
+SRAM power at one access per cycle is 2.5 mW per ``fakeram_256x64``, 4 mW for
+the program memory and 7 mW for the lookup table. The kit's Liberty already
+gives each clocked macro 2.96 mW of clock energy at 1.1 GHz, which covers a
+bank's estimate, so only the program memory and the lookup table get their
+estimates added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - slice, power in the peak window
+     -
+     - 21.3 mW, of which SRAMs 12.5 mW
+     - S9
+   * - slice, static drop at peak power
+     - 0.4% (2.8 mV)
+     - 0.386% (2.70 mV)
+     - S9
+   * - top, power in the peak window
+     -
+     - not measured
+     - T9
+   * - top, static drop at peak power
+     - 2.0% (14.0 mV)
+     - not measured
+     - T9
+   * - both levels, drop per rail at 1.25 times peak
+     - 3% (21 mV)
+     - not measured
+     - T9
+
+Before the east pair, S8 dropped 0.498% on VDD and 0.552% on VSS. The top's
+power check had no figure in T9, because the workload runs ``ring_clk`` at
+1.3 ns, faster than the 10 ns at which ``func`` signs it off. The drop of
+both levels at 1.25 times peak waits on the top's drop.
 
 Routing layers and cells
 ------------------------
 
 The slice routes on M1 to M6. The top routes signals on M1 to M7, and M8 and
 M9 carry power only. SLVT cells are at most 35% of each level's cells.
+
+The flow routes signals from M2 up. The slice routed on M2 to M6 (S9) and the
+top on M2 to M7 with its clock on M5 to M7 (T9), each with no router
+violations. In the top's global route M2 gives up 35% of its capacity and M3
+to M7 25%, because M2 carries the strip's pin access and held most of the
+violations of the top's first router pass (T4). SLVT cells are 3,224 of the
+top's 35,045 (9.2%, T9). The slice's share is not in the record of S9, and was
+10.3% in S8.
