@@ -133,7 +133,11 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set groups [leaf_groups $slow]
   set arrivals [lsort -real [concat {*}[dict values $groups]]]
-  set target [lindex $arrivals [expr {int([llength $arrivals] * (1.0 - $leaf_trim_late_share))}]]
+  # the target is the first round's: taken again from the padded tree it crept up by 27 ps in
+  # three rounds (run T10), adding a stage to most leaves each time
+  if {$round == 0} {
+    set target [lindex $arrivals [expr {int([llength $arrivals] * (1.0 - $leaf_trim_late_share))}]]
+  }
   lappend trim_history [format "round %d: %d leaves, registers %.1f to %.1f ps, target %.1f" $round [dict size $groups] \
     [lindex $arrivals 0] [lindex $arrivals end] $target]
   puts [lindex $trim_history end]
@@ -276,10 +280,12 @@ proc slice_offsets {} {
 }
 
 # balance: the register tree is delayed while the slices are late, the slices' trunk while all
-# are early, and a single slice while it alone is early; each round learns the delay of a
-# buffer stage from the one before
-set stage_delay 25.0
-set added 0
+# are early, and a single slice while it alone is early. Each point learns its own stage delay,
+# since a buffer ahead of the whole register tree moves it about twice as far as one ahead of
+# the trunk, and one shared figure stopped T10's balance with the slices 20 ps early
+set stage_delays [dict create registers 40.0 trunk 18.0]
+set balance_tolerance 9.0
+set added {}
 set register_loads {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clkbuf_slices_root"} {
@@ -289,28 +295,28 @@ foreach iterm [$clock_net getITerms] {
 for {set round 0} {$round < 8} {incr round} {
   set offsets [slice_offsets]
   puts [format "balance round %d: slices early by %s ps" $round [join [lmap offset $offsets {format %.1f $offset}] " "]]
-  if {$added} {
-    set stage_delay [expr {max(5.0, abs([mean $offsets] - $previous) / $added)}]
-    set added 0
+  if {[llength $added]} {
+    lassign $added point count
+    dict set stage_delays $point [expr {max(5.0, abs([mean $offsets] - $previous) / $count)}]
+    set added {}
   }
   set previous [mean $offsets]
-  set tolerance [expr {$stage_delay / 2}]
   set earliest [tcl::mathfunc::max {*}$offsets]
   set latest [tcl::mathfunc::min {*}$offsets]
-  if {$latest < -$tolerance} {
-    set count [expr {max(1, round(-$latest / $stage_delay))}]
+  if {$latest < -$balance_tolerance} {
+    set count [expr {max(1, round(-$latest / [dict get $stage_delays registers]))}]
     delay_chain $register_loads $count
-    set added $count
+    set added [list registers $count]
     puts "  $count delay buffers ahead of the register tree"
-  } elseif {$latest > $tolerance} {
-    set count [expr {max(1, round($latest / $stage_delay))}]
+  } elseif {$latest > $balance_tolerance} {
+    set count [expr {max(1, round($latest / [dict get $stage_delays trunk]))}]
     delay_chain [list [[$block findInst clkbuf_slices_trunk] findITerm A]] $count
-    set added $count
+    set added [list trunk $count]
     puts "  $count delay buffers ahead of the slices' trunk"
-  } elseif {$earliest > $tolerance} {
+  } elseif {$earliest > $balance_tolerance} {
     foreach offset $offsets index {0 1 2 3} {
-      if {$offset > $tolerance} {
-        set count [expr {max(1, round($offset / $stage_delay))}]
+      if {$offset > $balance_tolerance} {
+        set count [expr {max(1, round($offset / [dict get $stage_delays trunk]))}]
         delay_chain [list [[$block findInst clkbuf_slice_$index] findITerm A]] $count
         puts "  $count delay buffers ahead of slice $index"
       }
