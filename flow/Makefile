@@ -137,3 +137,4 @@ include flow/checks.mk
 include flow/top.mk
 include flow/sims.mk
 include flow/signoff.mk
+include flow/handoff.mk
