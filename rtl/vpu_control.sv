@@ -311,11 +311,18 @@ module vpu_control (
   assign tb_ext_wdata = table_bist_select ? bist_table_wdata : cmd_row_data;
 
   // pragma translate_off
-  // while a select lags bist_active, neither side may use its macro
+  // while a select lags bist_active, neither side may use its macro; armed by the first reset,
+  // since gate-level runs start from random register states
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_rst && program_bist_select != bist_active && (bist_program_ce || load_program_en || seq_start || !seq_idle))
+    if (core_rst)
+      reset_seen <= 1'b1;
+    if (reset_seen && !core_rst && program_bist_select != bist_active && (bist_program_ce || load_program_en || seq_start || !seq_idle))
       $error("program memory accessed while its bist select lags bist_active");
-    if (!core_rst && table_bist_select != bist_active && (bist_table_ce || load_table_en || seq_start || !seq_idle))
+    if (reset_seen && !core_rst && table_bist_select != bist_active && (bist_table_ce || load_table_en || seq_start || !seq_idle))
       $error("lookup table accessed while its bist select lags bist_active");
   end
   // pragma translate_on

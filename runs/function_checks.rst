@@ -48,45 +48,9 @@ which fault-free memories cannot show, so the bench now reads the program
 memory and the table back after BIST and drains a bank set, all of which must
 be zero.
 
-Survivors of the last runs, each still without a test that catches it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Mutant
-     - Why no test catches it yet
-   * - ``vpu``
-     - ``vpu_core_regs`` ``access_ce`` inverted in the access state
-     - not analysed
-   * - ``vpu``
-     - ``vpu_stream`` reset value of ``access_sel`` inverted
-     - a select that no access uses right after reset
-   * - ``vpu``
-     - ``vpu_bist_ctrl`` ``mbist_fail`` stuck at 0
-     - no fault-free memory fails, and the bench cannot plant a fault
-   * - ``vpu``
-     - ``vpu_lookup`` reset value of ``valid5`` inverted
-     - a spurious write after reset into a set that no case reads
-   * - ``vpu``
-     - ``vpu_stream_in`` bit 9 of ``fill_count`` stuck at 0 at a rotation
-     - not analysed
-   * - ``vpu_slice``
-     - ``vpu_slice_reduce`` lane 1 valid inverted in a gate enable
-     - the clock gate's enable only saves power here
-   * - ``vpu_slice``
-     - ``vpu_cmul`` a Booth digit's sign stuck
-     - not analysed
-   * - ``vpu_slice``
-     - ``vpu_march`` write enable, data and finishing state
-     - with fault-free banks these change no output that the bench reads; not
-       analysed further
-   * - ``vpu_slice``
-     - ``vpu_downscale`` bit 7 of the kept imaginary part
-     - not analysed
-   * - ``vpu_slice``
-     - ``vpu_lane`` arithmetic select stuck at 1
-     - not analysed
+The survivors of the last runs are analysed, each with the test that catches
+it or the reason that none can, in the section Survivors before and after the
+fill and reset cases.
 
 A unit bench failure found later
 --------------------------------
@@ -102,3 +66,144 @@ twice. The skid buffer's input is now gated with ``bist_active`` as the port's
 ready is, the unit bench passes, and CI runs the unit benches
 (``make unit``). The top's testbench offers no beat in the cycle that BIST
 starts, which is why it passed.
+
+Survivors before and after the fill and reset cases
+---------------------------------------------------
+
+The testbench gained a case in ``test=streams`` (fill of a 512-beat block,
+which reads ``FILL_LEN`` after a rotation) and the reset cases in
+``test=resets`` that the design review lists under Reset cases. The mutants
+check was run at both levels before and after, each run with a folder of its
+own::
+
+    signoff run signoff/vpu_slice.toml --only mutants --out OUT -j 3
+    signoff run signoff/vpu.toml --only mutants --out OUT -j 3
+
+Before, on commit 9bcb5d6, both levels passed with the survivors below. With
+the new testbench, both runs first stopped before drawing a mutant, because
+``test=resets`` failed on the RTL with no mutant on (see Design review,
+section Reset cases). The top's run printed::
+
+    ERROR mutants      0 of 1 items passed, 89 s
+            error run: with no mutant on, run test=resets of vpu_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: 2 errors, after: ERROR ring reset alone in ring and stream traffic: ring_out_valid is high at ring_clk edge 5 with ring_rst_n low (cycle 1462 of the case, 13270.300 ns)
+
+The after column of the table comes from a copy of the tree with the RTL of
+commit 9bcb5d6 and this testbench, in which only the two checks that failed
+judged ``m_axis_tvalid`` and ``ring_out_valid`` from one edge later. In that
+copy the slice kept 26 of 30 and 16 of 20, and the top went from 26 of 30 and
+19 of 20 to 26 of 30 and 20 of 20.
+
+Once the two valid outputs closed with the reset (commit 7b083ee) and the BIST
+select was registered beside each macro (commit 726ead7), the top's run on
+the real RTL passed with 86.7% of all (26 of 30) and 95% of control (19 of
+20). The RTL change moves the draw, so the numbers differ from the table's:
+the survivors are the access enable (10), the reset value of ``access_sel``
+(18), ``mbist_fail`` stuck at 0 (22) and the reset value of ``valid5`` (23),
+the same four as before, and a new control survivor, 112, ``out_valid``
+stuck at 1 in the skid buffer's ``out_stalled = out_valid && !out_ready``.
+Survivor 112 is not yet analysed and has no test that catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 5 27 12 48
+
+   * - Level
+     - No.
+     - Mutant
+     - Before, after
+     - Test or reason
+   * - ``vpu``
+     - 92
+     - ``vpu_stream_in`` bit 9 of ``fill_count`` stuck at 0 before a
+       rotation
+     - survived, caught
+     - ``test=streams`` (fill of a 512-beat block): ``FILL_LEN reads
+       00000000, expected 00000200``
+   * - ``vpu``
+     - 10
+     - ``vpu_core_regs`` ``access_ce`` inverted in the access state
+     - survived, survived
+     - Equivalent. The macro is read once more at the same row in the last
+       cycle of the access, at the edge at which the answer takes the earlier
+       read. Every later user of the read data reads the macro first.
+   * - ``vpu``
+     - 19
+     - ``vpu_stream`` reset value of ``access_sel`` inverted
+     - survived, survived
+     - Equivalent. The select holds the wrong value only in the first cycle
+       after a reset, when the access enable is low, and each bank and the
+       slice's read register use it only with the enable.
+   * - ``vpu``
+     - 24
+     - ``vpu_lookup`` reset value of ``valid5`` inverted
+     - survived, survived
+     - Equivalent. The table is read during and just after the reset, and the
+       lookup result registers take an entry, which the next lookup
+       overwrites before any write uses them.
+   * - ``vpu``
+     - 23
+     - ``vpu_bist_ctrl`` ``mbist_fail`` stuck at 0
+     - survived, survived
+     - Not equivalent, but only a failing macro shows it. The sign-off bench
+       runs on the kit's fault-free models and may not reach inside the
+       design. The fail path is shown outside sign-off by
+       ``make bist_netlist_bad``, whose stuck-bit models fail BIST on the
+       netlist.
+   * - ``vpu_slice``
+     - 6
+     - ``vpu_slice_reduce`` lane 1 valid inverted in ``enable6``
+     - survived, survived
+     - Equivalent in the top. Lanes are valid from lane 0 up, so lane 1 is
+       never valid without lane 0, and with no lane valid only registers open
+       whose values no later partial uses. Only a bench of the slice alone
+       could drive lane 1 valid without lane 0.
+   * - ``vpu_slice``
+     - 12
+     - ``vpu_cmul`` sign of the highest Booth digit of the negated multiplier
+       stuck at 1
+     - survived, survived
+     - Equivalent. The digit differs only for a pre-processed part below
+       -32,768, which the pre-processing cannot produce from 16-bit parts.
+   * - ``vpu_slice``
+     - 24
+     - ``vpu_downscale`` bit 9 of an 8-bit imaginary result inverted
+     - survived, survived
+     - Equivalent in the top. The write crossbar keeps bits 7:0 of each part
+       for 8-bit Z types.
+   * - ``vpu_slice``
+     - 106
+     - ``vpu_lane`` arithmetic decode stuck at 1
+     - survived, survived
+     - Equivalent in the top. The lanes then also compute results during
+       reductions, which the write crossbar replaces with the reduction
+       words.
+   * - ``vpu_slice``
+     - 90
+     - ``vpu_march`` reset value of ``finishing`` inverted
+     - survived, survived
+     - Equivalent in the top. The slice's ``mbist_done`` rises after a reset
+       until the next start, and the top counts an engine as finished only
+       after it has seen its done low since the start.
+   * - ``vpu_slice``
+     - 103
+     - ``vpu_march`` ``mem_ce`` held at 1 between addresses
+     - survived, survived
+     - Equivalent. ``mem_ce`` is 1 whenever the engine runs.
+   * - ``vpu_slice``
+     - 105
+     - ``vpu_march`` ``element != 5`` inverted for ``data``
+     - survived, survived
+     - Equivalent. At each element change ``data`` already holds the value
+       that the next element reads first, as March C- writes it last.
+   * - ``vpu_slice``
+     - 17
+     - ``vpu_march`` first operation of each element after the first made a
+       write
+     - survived, survived
+     - Not equivalent, but with fault-free banks the write stores the value
+       already held and no output changes. Only a faulty bank model shows it.
+
+The mutants of the slice are drawn in ``u_slice0`` and judged through the
+top's testbench, so five of the slice's survivors change only slice outputs
+that the top does not use. The slice has no bench of its own in its
+sign-off configuration.
