@@ -109,24 +109,40 @@ global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 global_connect
 step_done global_route
 
-# an untouched net whose pin lost its access point stops the router (DRT-1231): its wires
-# are routed again too, once
+# an untouched net whose pin lost its access point stops the router (DRT-1231), which names the
+# pin in the stage's log only (T10's ECO stopped so after 50 minutes): those nets' wires are
+# destroyed and the router runs again, at most twice
 set route_args [list -output_drc $out/6_eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
+set stage_log $out/logs/6_eco.log
+if {[info exists ::env(ECO_LOG)]} {
+  set stage_log $::env(ECO_LOG)
+}
+for {set attempt 0} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
   puts "detailed route stopped: $message"
+  flush stdout
+  if {$attempt >= 2 || ![file exists $stage_log]} {
+    error "detailed route failed: $message"
+  }
+  set stream [open $stage_log r]
+  set text [read $stream]
+  close $stream
   set retried 0
-  foreach {match name} [regexp -all -inline {net ([^ ,\]]+)} $message] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      odb::dbWire_destroy [[$iterm getNet] getWire]
       incr retried
     }
   }
   if {!$retried} {
-    error "detailed route failed and names no routed net: $message"
+    error "detailed route failed and its log names no routed pin without access: $message"
   }
   puts "nets routed again after the stop: $retried"
-  detailed_route {*}$route_args
 }
 set violations [drt::detailed_route_num_drvs]
 step_done detailed_route
