@@ -309,7 +309,7 @@ module vpu (
     .slice_en  (y_slice_en)
   );
 
-  vpu_agen u_agen_z (
+  vpu_agen #(.SLICE_ENABLES(1'b0)) u_agen_z (
     .clk       (clk),
     .core_rst  (core_rst),
     .cfg_write (agen_cfg_write[2]),

@@ -1,4 +1,7 @@
-module vpu_agen (
+module vpu_agen #(
+  // the z generator drives no slice enables
+  parameter bit SLICE_ENABLES = 1'b1
+) (
   input  logic        clk,
   input  logic        core_rst,
   input  logic        cfg_write,
@@ -49,8 +52,8 @@ module vpu_agen (
   logic [9:0] gap_words;
   logic [7:0] every;
   logic [3:0] repeat_count_max;
-  logic [9:0] region_mask;
-  logic [9:0] region_base;
+  logic [9:7] region_mask;
+  logic [9:7] region_base;
   logic [1:0] active_words_log2;
 
   // walk state
@@ -59,7 +62,7 @@ module vpu_agen (
   logic [3:0] repeat_count;
 
   logic [9:0] start_base;
-  logic [9:0] start_mask;
+  logic [9:7] start_mask;
 
   always_comb begin
     start_base = next_base;
@@ -69,7 +72,8 @@ module vpu_agen (
       start_base[1] = 1'b0;
   end
 
-  assign start_mask = 10'h3ff >> next_wrap;
+  // the wrap masks at most addr[9:7], so the region registers keep only those bits
+  assign start_mask = 3'b111 >> next_wrap;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -78,8 +82,7 @@ module vpu_agen (
       every             <= next_every;
       repeat_count_max  <= next_repeat;
       region_mask       <= start_mask;
-      region_base       <= start_base & ~start_mask;
-      active_words_log2 <= words_log2;
+      region_base       <= start_base[9:7] & ~start_mask;
     end
   end
 
@@ -138,7 +141,7 @@ module vpu_agen (
       slices = 4'b0001 << low_bits;
   endfunction
 
-  assign stepped = region_base | (position_next & region_mask);
+  assign stepped = {region_base | (position_next[9:7] & region_mask), position_next[6:0]};
   assign advanced = repeat_done ? stepped : addr;
   assign start_en = slices(start_base[1:0], words_log2);
   assign held_en = slices(addr[1:0], active_words_log2);
@@ -146,15 +149,22 @@ module vpu_agen (
 
   // group address and slice enables for edge 1
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      addr     <= '0;
-      slice_en <= '0;
-    end else begin
+    if (core_rst)
+      addr <= '0;
+    else if (start)
+      addr <= start_base;
+    else if (step)
+      addr <= advanced;
+  end
+
+  if (SLICE_ENABLES) begin : g_enables
+    always_ff @(posedge clk) begin
       if (start)
-        addr <= start_base;
-      else if (step)
-        addr <= advanced;
-      if (!issue)
+        active_words_log2 <= words_log2;
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_rst || !issue)
         slice_en <= '0;
       else if (start)
         slice_en <= start_en;
@@ -163,6 +173,9 @@ module vpu_agen (
       else
         slice_en <= held_en;
     end
+  end else begin : g_no_enables
+    assign active_words_log2 = '0;
+    assign slice_en = '0;
   end
 
 endmodule

@@ -4,7 +4,7 @@ module vpu_cmd_cdc (
   input  logic         ring_request,
   input  logic [4:0]   ring_address,
   input  logic         ring_write,
-  input  logic [31:0]  ring_write_data,
+  input  logic [3:0]   ring_write_data,
   input  logic         ring_table,
   input  logic [7:0]   ring_row,
   input  logic [2:0]   ring_word,
@@ -18,7 +18,7 @@ module vpu_cmd_cdc (
   output logic         core_valid,
   output logic [4:0]   core_address,
   output logic         core_write,
-  output logic [31:0]  core_write_data,
+  output logic [3:0]   core_write_data,
   output logic [7:0]   core_row,
   output logic [2:0]   core_word,
   output logic [9:0]   core_start_pc,
@@ -49,7 +49,8 @@ module vpu_cmd_cdc (
 
   assign capture = state == IDLE && request_seen;
 
-  // the command fields are held by the ring side until the acknowledge
+  // the command fields are held by the ring side until the acknowledge; of the write
+  // data only the control bits cross, since the core writes no other register
   always_ff @(posedge clk) begin
     if (capture) begin
       core_address    <= ring_address;

@@ -84,7 +84,7 @@ module vpu_control (
   logic         cmd_valid;
   logic [4:0]   cmd_address;
   logic         cmd_write;
-  logic [31:0]  cmd_write_data;
+  logic [3:0]   cmd_write_data;
   logic [7:0]   cmd_row;
   logic [2:0]   cmd_word;
   logic [255:0] cmd_row_data;
@@ -182,7 +182,7 @@ module vpu_control (
     .ring_request      (ring_request),
     .ring_address      (ring_address),
     .ring_write        (ring_write),
-    .ring_write_data   (ring_write_data),
+    .ring_write_data   (ring_write_data[3:0]),
     .ring_table        (ring_table),
     .ring_row          (ring_row),
     .ring_word         (ring_word),

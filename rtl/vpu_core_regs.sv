@@ -4,7 +4,7 @@ module vpu_core_regs (
   input  logic         cmd_valid,
   input  logic [4:0]   cmd_address,
   input  logic         cmd_write,
-  input  logic [31:0]  cmd_write_data,
+  input  logic [3:0]   cmd_write_data,
   input  logic [2:0]   cmd_word,
   output logic         cmd_done,
   output logic [1:0]   cmd_status,

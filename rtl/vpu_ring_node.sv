@@ -316,8 +316,10 @@ module vpu_ring_node (
     end
   end
 
-  // ready is registered from the next state
-  assign taking_beats = state_next == HEAD || state_next == FORWARD || state_next == DATA;
+  // ready is registered from the next state, decoded here from the present one, since
+  // state_next read outside the state register makes synthesis keep a second copy of it
+  assign taking_beats = state == HEAD || state == FORWARD || (state == DATA && !accept) ||
+                        (state == ANSWER_DATA && buffer_ready);
 
   always_ff @(posedge ring_clk) begin
     if (rst)
