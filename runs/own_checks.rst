@@ -56,6 +56,28 @@ The bad inputs were scratch copies in the build folder and are not committed.
      - a missing sign-off report; a database changed after the report
      - ``IR FAIL no sign-off report``; ``IR FAIL ... has changed since ...
        report.json was made``, each exit 1
+   * - ``scripts/flat_timing.tcl``, shift mode and spread
+     - a kit library copy with one clock gate's arc condition already
+       removed; an FF session given the SS parasitics; a func SDC copy that
+       holds one clock gate shut
+     - ``19 conditional arcs in 10 clock gates``; the SPEF corner refused;
+       ``64 of 11966 registers without a clock arrival, so no clock
+       spread``, no spread file written, each exit 1
+   * - ``scripts/check_targets.tcl``, die area and spread
+     - limits copies with a goal of 10,000 um2 (slice) and 100,000 um2 (top),
+       with no goal, or missing; a missing spread file, and spread files
+       with a slice row removed, a garbled number, the FF corner or an older
+       date
+     - each ``FAIL``, exit 1
+   * - ``scripts/ir_report.py`` (``make ir_report_cases``)
+     - hand-made reports in ``tests/cases/ir_report``: a top whose ir check
+       has no result, no drop for VSS, an unread VSS item, a database changed
+       after its report, a slice whose own drop takes its instances over 3%
+     - each ``IR FAIL`` with its reason, exit 1; the well-formed pair passes
+   * - ``scripts/manifest.py``
+     - a hand-off folder with one Liberty view removed, the bump map moved
+       away, an empty IR report, an IR report with no verdict line
+     - each exit 1, with the missing file named
    * - ``scripts/scan_shift.sh`` (``make scan_shift_bad``)
      - a chain report with chain 1 one flop longer; a netlist whose chains 0
        and 1 trade their first scan input; a missing chain report
@@ -67,6 +89,13 @@ The bad inputs were scratch copies in the build folder and are not committed.
        bit 200 of row 17 stuck at 0 (``tests/cases/bist_stuck_bit``)
      - ``mbist_fail 1111``; ``ERROR BIST_FAIL bit 17: table failed``, each
        ``BIST_NETLIST FAIL``, exit 1
+
+In T9 its shift sessions left 11,642 endpoints unconstrained: OpenSTA drops
+the ASAP7 clock gate's rising CLK-to-GCLK arc while a falling arc's
+condition holds, and shift holds the gates' SE at 1, so every register
+behind a gate had no clock. The sessions now read copies of the corner's
+sequential libraries with those conditions removed; on the slice alone the
+shift sessions then match its sign-off, with no endpoint unconstrained.
 
 Its first run on real inputs, T9's sign-off outputs, failed on 1,191 drivers
 without parasitics: the output pins of the clock tree's dummy loads

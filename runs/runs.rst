@@ -230,6 +230,28 @@ decided something are linked in the last column.
      - 0
      - not read
      - :doc:`top_second_pass`
+   * - S11
+     - ``vpu_slice``
+     - 822a2d9, working build
+     - sign-off: PASS, 29 checks
+     - +21.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,732
+     - :doc:`top_closure`
+   * - T10
+     - ``vpu``
+     - RTL of 822a2d9, sign-off at eccfeda, working build
+     - routed, GDS, sign-off (ECO stopped, see record)
+     - -93.1
+     - -6,417
+     - -18.9 (FF)
+     - 0
+     - 0
+     - not read
+     - :doc:`top_closure`
    * - F1
      - both
      - 961cfb3

@@ -11,102 +11,107 @@ loads the program and the lookup table. It is built in ASAP7 at 1.1 GHz as the
 top `vpu`, which holds four identical hardened slices `vpu_slice` and 18 SRAM
 macros in all.
 
-![vpu_slice routed and signed off (run S9)](runs/img/vpu_slice_signoff.png)
+![the routed top of run T10 with the four slices' own layout](runs/img/vpu_layout.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
-`doc/interface.rst`, and the review findings with their tests in
-`doc/design_review.rst`.
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
+review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-The slice `vpu_slice` is signed off. The top `vpu` has made its first full
-pass, from its RTL to a routed database, GDS and a sign-off verdict, and is
-**not signed off**: its remaining misses stand in `signoff/pending`. So the
-design as a whole is **not signed off**.
+The slice `vpu_slice` is signed off. The top `vpu` is **not signed off**:
+its remaining misses stand in `signoff/pending`. So the design as a whole is
+**not signed off**, and release 1.0 has not been made.
 
-- Slice: `make signoff_slice` in a clean clone (run S10, commit 2bef716)
-  rebuilt the slice from its RTL to GDS and ended `SIGNOFF PASS vpu_slice:
-  28 passed`, with the figures of S9.
-- Top: in the same clone, `make handoff` carried the top from its RTL through
-  scan stitching, the clock tree, routing, GDS (with the slice's layout
-  merged in) and its views, and `signoff run signoff/vpu.toml --record` judged
-  it (run T9, flow of commit f630566, `runs/top_second_pass.rst`). The router
-  ended with no violations; LVS, DRC, the power grid, placement, the
-  function checks (bench, coverage, mutants, gate-level simulation on the
-  final netlist, equivalence) pass. Open: setup -44.2 ps at SS (107
-  endpoints), hold -17.8 ps at SS and -20.6 ps at FF on the stream input's
-  skid register from the `s_axis_tdata` ports, slew on the core reset
-  synchroniser's fanout, 30 RTL registers that the RTL check finds no match
-  for in the final netlist, 610 clock-domain crossings without an entry, and the power
-  and IR checks, whose workload runs `ring_clk` faster than its 10 ns.
-  That first run's verdict was `SIGNOFF FAIL vpu`, only because 17 pending
-  rows, written before the top had a final database, held nothing any more.
-  With `signoff/pending` listing the seven open checks alone, `make signoff`
-  in the same clone ran the top's sign-off again and then the own checks:
-  `SIGNOFF OPEN vpu (not signed off): 23 passed; open: rtl, crossings, power,
-  ir, slack, clocks, electrical`, with the record matching T9's figures.
-- Own checks on T9's final netlists: the scan shift simulation passes through
-  all 14 chains (4,542 edges), and BIST passes over all 18 macros.
-  `scripts/check_targets.tcl` passes every target of both levels (the top
-  2.500:1, channels of 11.66 um, pins on their edges, macro orientations,
-  layers, SLVT 9.2%, the bump array, and each slice's registers within 8.4
-  ps of the top's). Flat timing across both levels reads setup -93.6 ps and
-  hold -20.9 ps at SS in func, worse than the top's own run, because the
-  read crossbar's select registers are clocked about 73 ps after the slices'
-  registers that they feed, which the slice's timing view averages away; it
-  also reads hold -7.1 ps in func at FF and -0.1 and -4.5 ps in shift, and
-  finds 11,642 unconstrained endpoints in shift mode. The IR report at 1.25
-  times peak waits on the top's IR result. So `make signoff` ends with an
-  error, as it should while these two own checks fail: its summary reads the
-  slice PASS, the top OPEN, and every other own check passing.
-- Function: the bench, coverage, mutants, gate-level simulation and
-  four-state reset simulation pass at both levels.
+- Slice: rebuilt from its unchanged RTL in the working build and judged by
+  `signoff run signoff/vpu_slice.toml` with the bench of this commit (run
+  S11, RTL of commit 822a2d9): `SIGNOFF PASS vpu_slice: 29 passed`, with
+  the figures of S9 and S10.
+- Top: run T10 (`runs/top_closure.rst`), RTL of commit 822a2d9, rebuilt in
+  the working build with a leaf-trimmed clock tree, `test_mode` freed for
+  repair, and the new ECO stage. The router ended with no violations. The
+  ECO stage repaired the routed top on its extracted wires but its router
+  stopped with DRT-1231 after 50 minutes, so T10's final database is the
+  routing stage's. `signoff run signoff/vpu.toml --record` on it:
+  18 checks pass, `crossings` and `power` pass (failing only on their old
+  pending rows, now removed), and `rtl`, `slack`, `clocks`, `electrical`
+  and `ir` are open on their pending rows. DRC, routing, levels, goals and
+  record were still running when this pass ended, so the run has no
+  verdict line yet.
+- Own checks on T10: both scan shift simulations (14 chains of the top, 4,547
+  edges; the slice's two, 4,332 edges) and BIST over all 18 macros pass on
+  the final netlists, and `reset_x` passes. `check_targets` passes every
+  target of both levels, both die areas among them (10,664 and 106,663 um2),
+  except the new clock spread over the registers of both levels: 116.9 ps at
+  SS against 50 ps. Flat timing now constrains every endpoint in shift too,
+  and reads setup -113.2 ps and hold -25.0 ps at SS, hold -11.7 ps at FF.
+  The IR report at 1.25 times peak was not run on T10 in this pass; the
+  top's own drop at peak (2.885% on VDD) is already over its 2.0%.
+- Function: the bench (with the new reset cases), coverage, mutants and
+  gate-level simulation pass at both levels.
 
-Open, in order, each in `signoff/pending`: an ECO stage for the top on its
-routed database (hold at the stream input, the reset synchroniser's fanout,
-the last setup paths), the top's tree at the stream input's skid registers
-and at the read crossbar's select registers (flat timing), `[[crossing]]`
-entries for the 610 crossings between `clk` and `ring_clk`, a `ring_clk`
-period for the power workload and then the top's IR drop and the report at
-1.25 times peak, and the cause of the 30 registers that the RTL check cannot
-match.
+Closed in this pass: the crossing entries (610 crossings between `clk` and
+`ring_clk`, now `crossings` passes), the power workload at the signed-off
+periods (`power` passes), `test_mode`'s slew, the unconstrained
+endpoints of flat timing in shift, the reset cases and the first-cycle
+accesses (two failed on the RTL and were fixed there), the die-area goals,
+and the cell count of the specification (125,933 placed over all levels in
+S9 and T9, against about 126,000).
 
-RTL freeze: the RTL is frozen at commit 57b96e9, the RTL of the first full
-pass (T9). From here on an RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit. The first such reasons are
-in `runs/top_second_pass.rst`: `bist_active` on the program memory's write
-data (a setup path in every run from T5 to T9).
+Open, each in `signoff/pending` with its figure and cause:
 
-The slice's figures come from runs S9 and S10 (S10 repeats S9's figures
-from a clean clone at commit 2bef716). The top's come from run T9, the
-top's part of the same clean clone, with the flow of commit f630566; the
-commits after it change only sign-off files, the flat timing script, a
-comment and documents. The
-function checks ran on commit 57b96e9's RTL.
+- The ECO stage (`flow/eco_top.tcl`) repaired T10 on its extracted wires
+  (setup to +3.0 ps in its estimate, 469 hold buffers, 128 slew and 9
+  capacitance misses) but its router stopped on DRT-1231 after 50 minutes;
+  the stop is now handled (commit eccfeda), untried on the top.
+- Setup -93.1 ps at SS (the program memory's march data) and hold down to
+  -18.9 ps at FF from `s_axis_tdata`, on the routing stage's database, whose
+  repair timed the ports against a reference register 93 ps late.
+- The top's registers spread over 116.9 ps at SS on the extracted wires,
+  against 28.8 ps in the tree stage's estimate; flat timing reads setup
+  -113.2 ps and hold -25.0 ps (SS) and -11.7 ps (FF).
+- Slew up to 560 ps on 181 pins and 48.3 fF on four pins, and one clock pin
+  at 84.2 ps of slew at TT.
+- The top's static drop at peak, 2.885% (VDD) and 2.689% (VSS) against 2.0%,
+  at the slices' supply pins: the top's grid needs rework there.
+- The rtl check on T10's netlist; its causes are removed in the RTL of
+  commit 6fc1e1f, which no layout has been built from yet.
+- A clean `make signoff`, `signoff run --release` and release 1.0.
+
+RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
+reason in its commit: the registered BIST select (726ead7), the valid outputs
+closed with the reset (7b083ee), and the registers that the rtl check could
+not match (6fc1e1f). T10 was built before the last of these.
+
+The slice's figures come from S9, S10 and S11. The top's come from T10 (RTL
+of commit 822a2d9, flow of commit bc4b7a7 up to routing, sign-off at commit
+eccfeda), except where a row names T9. The function checks ran on the RTL
+of commit 822a2d9.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice signed off: setup +21.8 ps (SS), +64.9 (TT), +81.3 (FF); top open: -44.2 ps (SS, 107 endpoints), +117.1 (TT), +173.2 (FF) | S9, T9 |
-| hold at SS and FF, 8 ps uncertainty | slice +10.1 ps (SS), +0.9 ps (FF); top open: -17.8 ps (SS), -20.6 ps (FF), stream input's skid register | S9, T9 |
-| scan shift mode at 100 MHz | slice: setup +1.85 ns, hold +0.9 ps at FF, both chains shift in simulation; top: setup +4.36 ns at SS, hold open on the functional mode's paths, all 14 chains shift in simulation | S9, T9 |
+| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice signed off: setup +21.8 ps (SS), +64.9 (TT), +81.3 (FF); top open: -93.1 ps at SS (292 endpoints, the program memory's march data), TT and FF met; flat across both levels -113.2 ps at SS | S11, T10 |
+| hold at SS and FF, 8 ps uncertainty | slice +10.1 ps (SS), +0.9 ps (FF); top open: -14.6 ps (SS), -18.9 ps (FF), stream input's skid register from `s_axis_tdata`; flat -25.0 ps (SS), -11.7 ps (FF) | S11, T10 |
+| scan shift mode at 100 MHz | slice: setup +1.85 ns, hold +0.9 ps at FF, both chains (857 and 858 flops) shift in simulation; top: hold open on the functional mode's paths, all 14 chains (4,547 edges) shift in simulation | S11, T10 |
 | `cmul_cycles` at most 270 | 268 | F1, S9 |
 | `add8_cycles` at most 526 | 524 | F1, S9 |
 | `lookup_cycles` at most 526 | 524 | F1, S9 |
 | `sum_cycles` at most 270 | 268 | F1, S9 |
 | `max_cycles` at most 526 | 524 | F1, S9 |
-| slice about 27,000 cells | 20,142 synthesized, 22,722 placed after the tree and repair | S9 |
-| top about 18,000 cells | 27,250 synthesized; 35,045 placed at its own level after the tree, repair and routing | T9 |
-| slice 1:2 at 54% utilization | 73.01 x 146.07 um, 54.8% | S9 |
-| top 2.5:1 | 516.40 x 206.55 um, 50.0% utilised | T9 |
-| channels at most 12 um | 11.66 um | T3 |
-| SLVT at most 35% of cells | slice 7.8%; top 4.1% at placement | S9, T3 |
-| slice M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, top on M2 to M7, each with no router violations | S9, T9 |
-| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (2.70 mV); top open: no power figure, since the workload runs `ring_clk` faster than its 10 ns | S9, T9 |
-| IR drop 3% per rail at 1.25 times peak | open: waits on the top's IR result | T9 |
+| about 126,000 placed cells over all levels | 127,353: four slices of 22,722 and the top's 36,465 (the specification's planned sizes are about 20,000 and 27,000 synthesized: 20,142 and 27,438) | S11, T10 |
+| slice 1:2 at 54% utilization, die at most 10,700 um2 | 73.01 x 146.07 um, 54.8%, 10,664 um2 | S11 |
+| top 2.5:1, die at most 107,000 um2 | 516.40 x 206.55 um, 106,663 um2 | T10 |
+| channels at most 12 um | 11.66 um | T10 |
+| register clock spread over both levels about 50 ps at SS | open: 116.9 ps on the extracted wires (28.8 ps for the top's registers in the tree stage's estimate) | T10 |
+| BIST over all 18 macros on the final netlists | passes, started by pin and by ring command | T10 |
+| SLVT at most 35% of cells | slice 7.8%; top 7.6% | S11, T10 |
+| slice M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, top on M2 to M7, each with no router violations | S11, T10 |
+| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (2.70 mV); top open: 2.885% (VDD, 20.2 mV) and 2.689% (VSS), at the slices' supply pins, on the workload at the signed-off periods | S11, T10 |
+| IR drop 3% per rail at 1.25 times peak | open: the report was not run on T10; the top alone is over its share at peak | T10 |
 | bumps alternating VDD and VSS on a 50 um array | 40 bumps, 10 by 4 at 50 um, alternating, written by `make bump_map` | T5 |
-| coverage 90% of lines and branches | slice 100% and 100%; top 99.3% and 98.2% | S9, T9 |
-| mutants 85% of all, 70% of control | slice 86.7% and 80%; top 86.7% and 95% | S9, T9 |
-| DRC and LVS | pass at both levels: no judged marker (slice 9,590 and top 100,769 in stock rules, not judged; fakeram taken as its LEF) | S9, T9 |
+| coverage 90% of lines and branches | slice 100% and 100%; top 99.3% and 98.2% (T9), passing in T10 | S11, T9, T10 |
+| mutants 85% of all, 70% of control | slice 86.7% and 80%; top 86.7% and 95% | S11, T10's RTL |
+| DRC and LVS | slice: pass (no judged marker; 9,590 in stock rules, not judged); top: LVS passes, DRC had no verdict when this pass ended (T9 passed) | S11, T10, T9 |
 
 Figures that involve the SRAMs rest on their typical-only views and
 behavioural models, so they are estimates.
@@ -142,9 +147,12 @@ four-state reset simulation. `.ci/run` calls it.
 
 The stages can also be run one at a time: `slice_place`, `slice_scan`,
 `slice_cts`, `slice_route`, `slice_eco`, `top_place`, `top_scan`,
-`top_cts`, `top_route`. Each writes a checkpoint database under
+`top_cts`, `top_route`, `top_eco`. Each writes a checkpoint database under
 `build/vpu_slice/` or `build/vpu/`, with its log and a line in
-`runtimes.txt`. `NUM_THREADS` (default 8) pins the thread count.
+`runtimes.txt`. `NUM_THREADS` (default 8) pins the slice's thread count and
+`TOP_THREADS` (default 12) the top's. `make handoff_manifest RUN=T10` lists
+every hand-off file with its commit and run, and `make layout_picture`
+draws the whole block from its GDS.
 
 The own checks, which `make signoff` also runs, write their summary to
 `build/signoff_summary/`:
@@ -155,8 +163,8 @@ The own checks, which `make signoff` also runs, write their summary to
 | `scan_shift_slice`, `scan_shift_top` | shift through every chain of the final netlist, lengths and polarity from the chain reports |
 | `bist_netlist`, `bist_netlist_slice` | BIST over all 18 macros (or the slice's four) on the final netlist |
 | `flat_timing` | both levels' final netlists and parasitics together, func and shift, SS and FF |
-| `check_targets` | utilization, outline, channels, pin sides, macro orientation, layers, SLVT share, bumps, clock latency between the levels |
-| `ir_report` | drop at 1.25 times peak power per rail, slice and top together, against 3% |
+| `check_targets` | utilization, outline, die-area goals, channels, pin sides, macro orientation, layers, SLVT share, bumps, clock latency between the levels, register clock spread over both levels |
+| `ir_report` | drop at 1.25 times peak power per rail, for each slice instance and the top together, against 3% (`make ir_report_cases` shows it failing on bad inputs) |
 | `slice_check`, `top_check`, `slice_scan_check`, `top_scan_check` | floorplan and scan targets of the placed databases |
 
 Each was seen to fail on a bad input (`runs/own_checks.rst`).
