@@ -206,9 +206,16 @@ Sign-off of T10
 
 ``signoff run signoff/vpu.toml --record`` on T10's final database (the
 routing stage's, see above) and GDS, on eight jobs, with the slice's run S11
-beside it. ``crossings`` and ``power`` passed and failed only on their old
-pending rows, which are removed. The run had not ended when this pass did,
-so it has no verdict line:
+beside it, ended ``SIGNOFF FAIL vpu (not signed off): 21 passed; failed:
+crossings, power, levels; open: rtl, ir, slack, clocks, electrical``
+(72 minutes). ``crossings`` and ``power`` passed and failed only on their
+old pending rows, which are removed. ``levels`` failed because the RTL
+changed at commit 6fc1e1f while the run was going, after the slice's run
+S11::
+
+    fail vpu_slice: build/signoff/vpu_slice/report.json says PASS, but changed since: rtl/vpu.sv, rtl/vpu_agen.sv, rtl/vpu_cmd_cdc.sv, rtl/vpu_control.sv, rtl/vpu_core_regs.sv and 1 more
+
+
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +233,7 @@ so it has no verdict line:
        ``s_axis_tdata`` to the stream input's skid register)
    * - clocks
      - port skew 48.8 ps against 45.45 ps
-     - port skew passes; clock slew 84.2 ps at TT against 60 ps on one register clock pin (``u_trip/ctl_group[4]``)
+     - port skew 34.8 ps, passes; clock skew 116.9 ps; clock slew 84.2 ps at TT against 60 ps on one register clock pin (``u_trip/ctl_group[4]``)
    * - electrical
      - slew up to 647 ps on 128 pins (``test_mode``'s fanout); 50.1 fF
      - slew up to 560 ps on 181 pins at SS (worst
@@ -239,19 +246,19 @@ so it has no verdict line:
      - pass, with the six entries
    * - power
      - no figure (ring at 1.3 ns)
-     - pass on the workload with ``ring_clk`` at 10 ns; its figure was not
-       read before this pass ended (the report is written at the run's end)
+     - pass: 120.3 mW at peak on the workload with ``ring_clk`` at 10 ns
+       (102.3 mW of it in the macros, the slices among them)
    * - ir
      - no figure
      - 2.885% (VDD) and 2.689% (VSS) at peak against 2.0%, worst at the
        slices' supply pins
    * - DRC, LVS and the rest
      - pass
-     - lock, size, structure, equivalence, design, bench, coverage,
-       gate-level simulation, mutants, placement, grid, macros, LVS,
-       parasitics, corners, SDC, constrained and exceptions pass; DRC,
-       routing, levels, goals and record were still running when this pass
-       ended, so they have no verdict here
+     - DRC (no judged marker; 103,145 markers in stock rules, not judged),
+       LVS, routing, lock, size, structure, equivalence, design, bench,
+       coverage (99.4% and 98.3%), gate-level simulation, mutants, placement,
+       grid, macros, parasitics, corners, SDC, constrained, exceptions and
+       goals pass; record wrote 20 figures
 
 The new port path from ``core_hold`` to ``m_axis_tvalid`` comes from the
 valid output that now closes with the reset; the ECO's setup repair or a

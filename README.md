@@ -33,11 +33,12 @@ its remaining misses stand in `signoff/pending`. So the design as a whole is
   ECO stage repaired the routed top on its extracted wires but its router
   stopped with DRT-1231 after 50 minutes, so T10's final database is the
   routing stage's. `signoff run signoff/vpu.toml --record` on it:
-  18 checks pass, `crossings` and `power` pass (failing only on their old
-  pending rows, now removed), and `rtl`, `slack`, `clocks`, `electrical`
-  and `ir` are open on their pending rows. DRC, routing, levels, goals and
-  record were still running when this pass ended, so the run has no
-  verdict line yet.
+  `SIGNOFF FAIL vpu (not signed off): 21 passed; failed: crossings, power,
+  levels; open: rtl, ir, slack, clocks, electrical`. DRC and LVS pass.
+  `crossings` and `power` (120.3 mW at peak) pass and failed only on their
+  old pending rows, now removed. `levels` failed because the RTL changed at
+  commit 6fc1e1f while the run was going, after the slice's run S11; it
+  stands in `signoff/pending` until the slice runs again on that RTL.
 - Own checks on T10: both scan shift simulations (14 chains of the top, 4,547
   edges; the slice's two, 4,332 edges) and BIST over all 18 macros pass on
   the final netlists, and `reset_x` passes. `check_targets` passes every
@@ -98,7 +99,7 @@ of commit 822a2d9.
 | `lookup_cycles` at most 526 | 524 | F1, S9 |
 | `sum_cycles` at most 270 | 268 | F1, S9 |
 | `max_cycles` at most 526 | 524 | F1, S9 |
-| about 126,000 placed cells over all levels | 127,353: four slices of 22,722 and the top's 36,465 (the specification's planned sizes are about 20,000 and 27,000 synthesized: 20,142 and 27,438) | S11, T10 |
+| about 126,000 placed cells over all levels | 127,353: four slices of 22,722 and the top's 36,465 (the specification's planned sizes are about 20,000 and 27,000 synthesized: 20,142 and 27,432) | S11, T10 |
 | slice 1:2 at 54% utilization, die at most 10,700 um2 | 73.01 x 146.07 um, 54.8%, 10,664 um2 | S11 |
 | top 2.5:1, die at most 107,000 um2 | 516.40 x 206.55 um, 106,663 um2 | T10 |
 | channels at most 12 um | 11.66 um | T10 |
@@ -106,12 +107,12 @@ of commit 822a2d9.
 | BIST over all 18 macros on the final netlists | passes, started by pin and by ring command | T10 |
 | SLVT at most 35% of cells | slice 7.8%; top 7.6% | S11, T10 |
 | slice M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, top on M2 to M7, each with no router violations | S11, T10 |
-| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (2.70 mV); top open: 2.885% (VDD, 20.2 mV) and 2.689% (VSS), at the slices' supply pins, on the workload at the signed-off periods | S11, T10 |
+| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (2.70 mV); top open: 2.885% (VDD, 20.2 mV) and 2.689% (VSS), at the slices' supply pins, at 120.3 mW on the workload at the signed-off periods | S11, T10 |
 | IR drop 3% per rail at 1.25 times peak | open: the report was not run on T10; the top alone is over its share at peak | T10 |
 | bumps alternating VDD and VSS on a 50 um array | 40 bumps, 10 by 4 at 50 um, alternating, written by `make bump_map` | T5 |
-| coverage 90% of lines and branches | slice 100% and 100%; top 99.3% and 98.2% (T9), passing in T10 | S11, T9, T10 |
+| coverage 90% of lines and branches | slice 100% and 100%; top 99.4% and 98.3% | S11, T10 |
 | mutants 85% of all, 70% of control | slice 86.7% and 80%; top 86.7% and 95% | S11, T10's RTL |
-| DRC and LVS | slice: pass (no judged marker; 9,590 in stock rules, not judged); top: LVS passes, DRC had no verdict when this pass ended (T9 passed) | S11, T10, T9 |
+| DRC and LVS | pass at both levels: no judged marker (slice 9,590 and top 103,145 in stock rules, not judged; fakeram taken as its LEF) | S11, T10 |
 
 Figures that involve the SRAMs rest on their typical-only views and
 behavioural models, so they are estimates.
