@@ -24,7 +24,7 @@ its remaining misses stand in `signoff/pending`. So the design as a whole is
 **not signed off**, and release 1.0 has not been made.
 
 - Slice: rebuilt from its unchanged RTL in the working build and judged by
-  `signoff run signoff/vpu_slice.toml` with the bench of this commit (run
+  `signoff run signoff/vpu_slice.toml` with the new bench (run
   S11, RTL of commit 822a2d9): `SIGNOFF PASS vpu_slice: 29 passed`, with
   the figures of S9 and S10.
 - Top: run T10 (`runs/top_closure.rst`), RTL of commit 822a2d9, rebuilt in
