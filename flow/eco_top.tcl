@@ -86,13 +86,12 @@ repair_design_with_scan_enable
 step_done repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 step_done repair_setup
-repair_hold_in_two_passes $hold_margin $port_hold_margin $port_setup_margin
-step_done repair_hold
 
-# the setup and hold passes left 85 slew and 2 capacitance misses on T10's wires, on long
-# nets over the slices where repair_design finds no place for a buffer (RSZ-0075); their
-# drivers are sized up within their family, which keeps each net's extracted wire
-repair_design_with_scan_enable
+# repair_timing stalled at -23.0 ps on T11's wires: weak drivers of long nets over the slices,
+# where its buffering finds no estimate for a new wire (RSZ-0075). The drivers with the longest
+# stages on the failing paths are sized up, within their Vt or to SLVT; a change stays only
+# where the worst or total setup slack gains, since a larger input loads the stage before it
+# (sizing without that test took T11's estimate from -23.0 to -30.9 ps)
 proc drive_families {} {
   global dont_use_cells
   set families [dict create]
@@ -114,6 +113,89 @@ proc drive_families {} {
   }
   return [dict map {family members} $families {lsort -real -index 0 $members}]
 }
+proc setup_slack_pair {} {
+  return [list [corner_slack "" max] [corner_tns "" max]]
+}
+proc stronger_masters {families master_name} {
+  if {![regexp {^(.+)x(p?)(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> base fraction drive fast flavor]} {
+    return {}
+  }
+  set strength [expr {$fraction eq "p" ? double("0.$drive") : double($drive)}]
+  set options {}
+  foreach family [list ${base}_$flavor ${base}_SL] {
+    if {![dict exists $families $family]} {
+      continue
+    }
+    foreach member [dict get $families $family] {
+      lassign $member member_strength name usable
+      if {$usable && $name ne $master_name && ($member_strength > $strength
+          || ($member_strength == $strength && $family ne "${base}_$flavor"))} {
+        lappend options $name
+        break
+      }
+    }
+  }
+  return $options
+}
+proc size_up_on_setup_paths {families stage_threshold} {
+  set stages [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+    set points [get_property $path_end points]
+    for {set i 1} {$i < [llength $points] - 1} {incr i} {
+      set pin [get_property [lindex $points $i] pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set stage [expr {[get_property [lindex $points [expr {$i + 1}]] arrival]
+                       - [get_property [lindex $points [expr {$i - 1}]] arrival]}]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$stage > $stage_threshold && (![dict exists $stages $inst] || [dict get $stages $inst] < $stage)} {
+        dict set stages $inst $stage
+      }
+    }
+  }
+  set order [lsort -real -decreasing -stride 2 -index 1 $stages]
+  lassign [setup_slack_pair] worst total
+  set kept 0
+  set tried 0
+  foreach {inst stage} $order {
+    set original [$inst getMaster]
+    set best ""
+    foreach name [stronger_masters $families [$original getName]] {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      incr tried
+      lassign [setup_slack_pair] new_worst new_total
+      if {$new_worst > $worst + 0.05 || ($new_worst >= $worst - 0.01 && $new_total > $total + 0.1)} {
+        set best $name
+        set worst $new_worst
+        set total $new_total
+      }
+      $inst swapMaster $original
+    }
+    if {$best ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $best]
+      incr kept
+    }
+  }
+  lassign [setup_slack_pair] worst total
+  puts [format "setup sizing: %d drivers over %.0f ps, %d sizes tried, %d kept, setup %.1f ps (total %.1f)" \
+    [expr {[llength $order] / 2}] $stage_threshold $tried $kept $worst $total]
+  return $kept
+}
+set families [drive_families]
+for {set round 0} {$round < 3} {incr round} {
+  if {![size_up_on_setup_paths $families 25] } {
+    break
+  }
+}
+step_done setup_sizing
+repair_hold_in_two_passes $hold_margin $port_hold_margin $port_setup_margin
+step_done repair_hold
+
+# the setup and hold passes left 85 slew and 2 capacitance misses on T10's wires, on long
+# nets over the slices where repair_design finds no place for a buffer (RSZ-0075); their
+# drivers are sized up within their family, which keeps each net's extracted wire
+repair_design_with_scan_enable
 proc violating_drivers {} {
   set drivers {}
   foreach kind {slew capacitance} {
@@ -132,7 +214,6 @@ proc violating_drivers {} {
   }
   return [dict keys $drivers]
 }
-set families [drive_families]
 set sized_up 0
 for {set round 0} {$round < 6} {incr round} {
   set changed 0
@@ -180,6 +261,21 @@ puts "nets to route again: $rerouted"
 global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 global_connect
 step_done global_route
+
+# T11's router, keeping the wires of the untouched nets, stopped twice in its third iteration
+# with DRT-1231 at the scan input of a flop whose net, cell and neighbours the ECO had left as
+# they were (read from the placed ECO database): the access points that the router gives such
+# a pin need not be those that the kept wires of its neighbouring pins were routed to. Every
+# signal wire is therefore destroyed and the router starts from the global routes, as the
+# routing stage's router did on the same cells without a stop
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "wires destroyed before routing: $destroyed"
 
 # an untouched net whose pin lost its access point stops the router (DRT-1231), which names the
 # pin in the stage's log only (T10's ECO stopped so after 50 minutes): those nets' wires are
