@@ -4,7 +4,7 @@ RUN ?=
 MANIFEST ?= $(TOP_DIR)/handoff_manifest.csv
 LAYOUT_PICTURE ?= $(TOP_DIR)/vpu_layout.png
 
-.PHONY: handoff_sdc handoff_manifest layout_picture
+.PHONY: handoff_sdc handoff_manifest layout_picture view_readback view_readback_bad
 
 handoff: handoff_sdc layout_picture
 
@@ -22,6 +22,22 @@ layout_picture: $(LAYOUT_PICTURE)
 
 $(LAYOUT_PICTURE): $(TOP_DIR)/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@
+
+# the top's views read back in a wrapper by OpenSTA and OpenROAD, port by port against the final netlist
+VIEW_READBACK_DIR ?= $(TOP_DIR)/view_readback
+VIEW_CORNERS ?= SS FF TT
+
+view_readback:
+	$(PYTHON) scripts/view_readback.py --top-dir $(TOP_DIR) --slice-dir $(SLICE_DIR) --out $(VIEW_READBACK_DIR) \
+	  --corners $(VIEW_CORNERS) --threads $(NUM_THREADS)
+
+view_readback_bad:
+	@mkdir -p $(VIEW_READBACK_DIR)/bad
+	$(PYTHON) tests/cases/view_readback/drop_arc.py $(TOP_DIR)/vpu_ss.lib rst_n setup_rising $(VIEW_READBACK_DIR)/bad/vpu_ss.lib
+	$(call must_fail,a view without the setup arc of rst_n,\
+	  $(PYTHON) scripts/view_readback.py --top-dir $(TOP_DIR) --slice-dir $(SLICE_DIR) --out $(VIEW_READBACK_DIR)/bad \
+	  --corners SS --view-lib SS=$(VIEW_READBACK_DIR)/bad/vpu_ss.lib --threads $(NUM_THREADS),\
+	  $(VIEW_READBACK_DIR)/bad/check.log,rst_n setup is timed in the netlist only)
 
 # the IR report comes from both levels' sign-off runs through make ir_report, which takes hours
 # to remake, so one that is missing or older than the top's database stops the manifest
