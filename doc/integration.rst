@@ -10,11 +10,14 @@ the register ring, clocks, resets, test and BIST pins lie on the south edge.
 Its function is given in the specification and its ports and registers in
 the interface specification.
 
-The slice is signed off (run S9, repeated from a clean checkout by S10). The
-top is not: its first full pass (run T9) ended ``SIGNOFF OPEN``, with the
-items listed under Open items. Figures marked T9 come from that build and
-will change with the top's next build. Figures that rest on the SRAMs'
-typical-only, abstract views are estimates.
+The slice is signed off in run S9, repeated from a clean checkout by S10 and
+on the current RTL by S12, which signed off the database of S11. The top is
+not. Its last sign-off, run T10, ended ``SIGNOFF FAIL`` with the items listed
+under Open items. Run T11 built the top from the current RTL with the power
+grid described here and routed it, but its ECO stage did not finish, so the
+top as built now has no sign-off figure yet. Each figure below names the run
+that measured it. Figures that rest on the SRAMs' typical-only, abstract views
+are estimates.
 
 Outline and layers
 ------------------
@@ -26,8 +29,8 @@ Outline and layers
      - ``vpu``
      - ``vpu_slice``
    * - die
-     - 516.40 x 206.55 um (T9)
-     - 73.01 x 146.07 um (S9)
+     - 516.40 x 206.55 um (T10, T11)
+     - 73.01 x 146.07 um (S11)
    * - core margin
      - 2.16 um
      - 1.08 um
@@ -49,13 +52,14 @@ the south edge (see the specification, section Floorplan).
 Pins
 ----
 
-The top has 369 signal pins, each on its edge (T9). They are spread evenly
-over their edge or part of it, one pin for a fixed number of tracks, with a
-clear length of four pitches at each end. Each pin is the layer's minimum
-width (0.024 um) and 0.192 um long. Within a group the pins follow in
+The top has 369 signal pins, each on its edge (T10, T11). They are spread
+evenly over their edge or part of it, one pin for a fixed number of tracks,
+with a clear length of four pitches at each end. Each pin is the layer's
+minimum width (0.024 um) and 0.192 um long. Within a group the pins follow in
 dictionary order, so a bus runs from bit 0 upwards. The positions below are
-those that the pin script computes from the die and the track grid. The LEF
-of the hand-off is the reference.
+those that the pin script computes from the die and the track grid, and those
+of T10's LEF and T11's routed database. The LEF of the hand-off is the
+reference.
 
 .. list-table::
    :header-rows: 1
@@ -153,55 +157,72 @@ to one ``clk`` period of data path, well inside the two destination cycles of
 its synchronized request. Both clocks must run for either reset to end (see
 Resets).
 
-The port budgets count from the mean clock arrival at the block's own
-registers, so the neighbours' registers must be clocked at that instant. The
-chip's clock tree therefore treats the ``clk`` pin as a sink with the block's
-insertion delay, which the Liberty views carry as clock tree path arcs.
+The port budgets count from the clock arrival at a reference register, the
+register nearest the mean arrival at the block's own registers, so the
+neighbours' registers must be clocked at that instant. The chip's clock tree
+therefore treats the ``clk`` pin as a sink with the block's insertion delay,
+the mean arrival in the table below. The clock tree path arcs of the Liberty
+views do not give that figure (see Hand-off views).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``clk``)
+   * - Figure
      - SS
      - FF
      - Run
-   * - mean arrival at the top's registers (insertion delay)
-     - 498 ps
+   * - ``clk``, mean arrival at the top's registers (insertion delay)
+     - 520.9 ps
+     - 302.6 ps
+     - T10
+   * - ``clk``, the top's registers, earliest to latest
+     - 478.2 to 595.1 ps (116.9 ps)
+     - 265.8 to 359.8 ps (94.0 ps)
+     - T10
+   * - ``clk``, the slices' registers, flat timing of both levels
+     - 479.5 to 544.9 ps
      - not recorded
-     - T9
-   * - clock skew at the top's registers
-     - 141 ps
-     - not recorded
-     - T9
-   * - register clock spread after the clock-tree stage
-     - 90.1 ps
-     - 64.2 ps
-     - T9
-   * - port registers against the mean, limit 45.45 ps
-     - 48.8 ps, 50 of 418 registers over
-     - not recorded
-     - T9
-   * - slices' registers against the top's register mean
-     - -8.4 to +3.9 ps
-     - not recorded
-     - T9
-   * - clock slew
-     - 58 ps
-     - not recorded
-     - T9
+     - T10
+   * - ``clk``, port registers against the mean, limit 45.45 ps
+     - 34.8 ps, none of 417 over
+     - 29.2 ps, none over
+     - T10
+   * - ``clk``, clock slew, limit 60 ps
+     - 84.2 ps at TT on one register clock pin (``u_trip/ctl_group[4]``)
+     -
+     - T10
+   * - ``clk``, the top's registers after the tree stage, placement estimate
+     - 455.0 to 488.9 ps, mean 465.2 ps
+     - 253.8 to 285.1 ps, mean 265.6 ps
+     - T11
+   * - ``ring_clk``, mean arrival, earliest to latest
+     - 279.7 ps, 264.0 to 301.8 ps
+     - 150.1 ps, 139.2 to 165.9 ps
+     - T10
+   * - ``ring_clk``, port registers against the mean, limit 500 ps
+     - 22.1 ps
+     - 15.8 ps
+     - T10
 
-The registers over the port skew limit are the stream input's skid registers
-behind ``s_axis_tdata``, clocked up to 49 ps after the mean. The insertion
-delay at FF and every figure of the ``ring_clk`` tree are not recorded for
-T9.
+T10's figures are on the extracted wires, with a ``BUFx2_ASAP7_75t_R`` driving
+each clock pin as the port constraints assume, from its sign-off and, for the
+slices, from the flat timing of both levels. The tree stage's estimate does
+not hold on the routed clock. T10's tree stage put the top's registers within
+28.8 ps at SS on placement parasitics, and the routed clock spread them over
+116.9 ps. The registers of both levels together spread over the same 116.9 ps
+at SS, against the specification's 50 ps. The ECO stage, which T11 ran up to
+its router, moves six registers that hung far from their leaf to a nearer one,
+among them the register with 84.2 ps of clock slew. No insertion delay or
+spread has been measured on T11's routed clock, so T10's are the latest
+measured figures.
 
 Port timing budgets
 -------------------
 
 Each budget is the share of the period that lies outside the block, as an
-input or output delay from the mean register clock arrival. Every minimum
-delay is zero. Every input is driven by a ``BUFx2_ASAP7_75t_R``, and every
-output drives 5 fF, the stream outputs 10 fF.
+input or output delay from the reference register's clock arrival (see
+Clocks). Every minimum delay is zero. Every input is driven by a
+``BUFx2_ASAP7_75t_R``, and every output drives 5 fF, the stream outputs 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -285,14 +306,21 @@ output drives 5 fF, the stream outputs 10 fF.
 So the block keeps 549 ps of the period for the stream input, 499 ps for the
 stream output and 454.5 ps for the control ports, each less the 27 ps setup
 uncertainty. A minimum delay of zero means that a neighbour clocked at the
-block's mean arrival may change its output right after its clock edge.
+reference register's arrival may change its output right after its clock
+edge.
 
-In T9 the stream input misses hold against that zero: hold from
-``s_axis_tdata`` to the skid register is -17.8 ps at SS and -20.6 ps at FF.
-Until the top is mended, the path from the front end needs at least 21 ps of
-delay beyond the zero that the budget allows. The records name no port among
-the top's setup misses (worst -44.2 ps at SS, T9), but do not list all 107
-endpoints.
+Port paths miss their budgets in three places in T10's sign-off. Hold from
+``s_axis_tdata`` to the stream input's skid register is -14.6 ps at SS, -17.2
+ps at TT and -18.9 ps at FF. Setup from ``m_axis_tready`` to the output FIFO's
+registers is -43.9 ps at SS (116 endpoints), and setup from the core reset's
+hold register to ``m_axis_tvalid`` is -6.4 ps at SS. T11's routed top, before
+its ECO stage, reads hold -31.6 ps (SS) and -24.9 ps (FF) on the same
+``s_axis_tdata`` paths, and the ECO stage's own estimate left setup at -23.0
+ps on the output FIFO's ``m_axis_tdata`` registers. Until a sign-off of the
+top shows these paths met, the neighbours should allow for them. The path from
+the front end needs about 32 ps of delay beyond the zero minimum,
+``m_axis_tready`` should arrive within about 366 ps rather than 410 ps, and
+``m_axis_tvalid`` leaves up to 6.4 ps later than its budget assumes.
 
 Resets
 ------
@@ -349,19 +377,19 @@ synchronizers and the handshake, and must be held at 0 in function. The
 testbench applies a core reset alone in program and stream traffic, a ring
 reset alone in a running program, a short core reset, and a core reset inside
 a ring reset, and offers a stream beat in the first cycle after a core reset.
-It passes in the function checks (F1) and in T9's sign-off, and the
-four-state reset simulation finds no control output unknown after reset
-(T9).
+It passes on the RTL in the function checks (F1) and in T10's sign-off, where
+the gate-level simulation of the final netlist passes too, and the four-state
+reset simulation finds no control output unknown after reset (T10).
 
 Supply and bumps
 ----------------
 
 The supply is 0.7 V on ``VDD`` and ``VSS``. Bumps stand on a 50 um area
 array centred on the die, 10 columns by 4 rows, with ``VDD`` and ``VSS``
-alternating along rows and columns (T9). A bump is named by its row letter,
-from A in the south, and its column number, from 1 in the west. Column ``c``
-stands at x = 33.20 + 50 (c - 1) um and row A to D at y = 28.28, 78.28,
-128.28 and 178.28 um.
+alternating along rows and columns (T10, T11). A bump is named by its row
+letter, from A in the south, and its column number, from 1 in the west.
+Column ``c`` stands at x = 33.20 + 50 (c - 1) um and row A to D at y = 28.28,
+78.28, 128.28 and 178.28 um.
 
 .. list-table::
    :header-rows: 1
@@ -423,11 +451,11 @@ stands at x = 33.20 + 50 (c - 1) um and row A to D at y = 28.28, 78.28,
      - VSS
 
 Each bump's pin lies on the nearest M9 strap of its own net, 1.4 um east of
-the bump's centre for ``VDD`` and 1.4 um west for ``VSS``. The M9 straps are
-1.6 um wide and run north to south in pairs every 6.25 um, and the M8 straps
-likewise east to west. Sign-off's drop analysis takes the supply at points every 2 um
-along each bump's strap under a pad of 16 um. The bump map of the hand-off
-lists every bump by name, net and centre.
+the bump's centre for ``VDD`` and 1.4 um west for ``VSS`` (T11). The M9
+straps are 1.6 um wide and run north to south in pairs every 6.25 um, and the
+M8 straps likewise east to west. Sign-off's drop analysis takes the supply at
+points every 2 um along each bump's strap under a pad of 16 um. The bump map
+of the hand-off lists every bump by name, net and centre.
 
 .. list-table::
    :header-rows: 1
@@ -439,36 +467,44 @@ lists every bump by name, net and centre.
    * - peak power, one slice
      -
      - 21.3 mW, of which SRAMs 12.5 mW
-     - S9
+     - S12
    * - peak power, the top's own logic and macros
      -
-     - not measured
-     - T9
+     - 35.2 mW, the block's figure less four slices
+     - T10
    * - peak power of the block
      -
-     - not measured
-     - T9
+     - 120.3 mW at TT, 172 mA on each rail
+     - T10
    * - static drop at peak, slice
      - 0.4% (2.8 mV)
      - 0.386% (2.70 mV)
-     - S9
-   * - static drop at peak, top
+     - S12
+   * - static drop at peak, top, T10's grid
      - 2.0% (14.0 mV)
-     - not measured
-     - T9
+     - 2.885% on VDD (20.2 mV), 2.689% on VSS (18.8 mV)
+     - T10
+   * - static drop at peak, top, the grid as built
+     - 2.0% (14.0 mV)
+     - 1.033% on VDD, 1.022% on VSS, an own estimate on T10's cells
+     - T11
    * - drop per rail at 1.25 times peak, both levels
      - 3% (21 mV)
      - not measured
-     - T9
+     -
 
 Peak power is that of the testbench's peak workload: back-to-back complex
-products on full-scale random data with both stream ports busy. A slice's 21.3
-mW is 30 mA on each rail at 0.7 V. Four slices take about 85 mW, an estimate,
-since the workload's activity is read from one slice. The top's power has no
-figure yet, because in T9 the workload ran ``ring_clk`` at 1.3 ns rather than
-10 ns, and so the top's drop and the drop of both levels at 1.25 times peak
-are still open. SRAM power rests on estimates at one access per cycle (see the
-specification, section Power grid).
+products on full-scale random data with both stream ports busy. Sign-off
+reads it at TT and counts each slice at the 21.3 mW of its own run, so the
+four slices' 85.2 mW rest on one slice's activity and are an estimate. The
+block's 120.3 mW is 172 mA on each rail at 0.7 V, and 215 mA at 1.25 times
+peak, which is 10.7 mA for each of a rail's 20 bumps on average. T10's drop
+was worst at the slices' supply pins, in a mesh with pairs every 25 um. The
+grid as built was estimated with OpenROAD's PSM, with the sign-off's
+resistances and instance powers on T10's cells, but has no sign-off figure,
+and the drop at 1.25 times peak, which reads both levels' sign-off reports,
+has not been measured. SRAM power rests on estimates at one access per cycle
+(see the specification, section Power grid).
 
 Scan
 ----
@@ -488,30 +524,36 @@ no chain mixes clocks or ends on a synchronizer's first stage.
      - slice ``s``, chain 0, west half
      - ``clk``
      - 857, ``scan_out`` inverted
-     - S5
+     - S11
    * - ``2s+1``
      - slice ``s``, chain 1, east half
      - ``clk``
      - 858, ``scan_out`` true
-     - S5
-   * - 8 to 12
+     - S11
+   * - 8, 10, 12
      - the top's core flops
      - ``clk``
-     - 900 each
-     - T5
+     - 894 each, ``scan_out`` true
+     - T11
+   * - 9, 11
+     - the top's core flops
+     - ``clk``
+     - 893 each, ``scan_out`` inverted
+     - T11
    * - 13
      - the top's ``ring_clk`` flops
      - ``ring_clk``
-     - 606
-     - T5
+     - 603, ``scan_out`` inverted
+     - T11
 
 Every scan flop shifts out inverted, so a chain of odd length presents the
-inverse of its input at ``scan_out``. The longest chain has 900 flops, so a
-load takes 900 shift cycles, 9 us at 100 MHz. ``scan_en`` reaches every scan
-flop and clock gate, 1,715 flops and 13 gates in each slice (S5) and 5,106
-flops and 69 gates in the top (T5), through buffer trees. The chain lengths
-are those recorded at S5 and T5, which the records of S9 and T9 do not
-repeat.
+inverse of its input at ``scan_out``. The longest chain has 894 flops, so a
+load takes 894 shift cycles, 8.94 us at 100 MHz. ``scan_en`` reaches every
+scan flop and clock gate, 1,715 flops and 13 gates in each slice (S11) and
+5,071 flops and 69 gates in the top (T11), through buffer trees. The top's
+chains are those of T11, built from the current RTL. T10, whose netlist the
+shift simulation ran on, had 5,108 flops in chains of 900 and 901 flops and a
+``ring_clk`` chain of 606 flops with ``scan_out`` true.
 
 Shift is timed in mode ``shift`` at 100 MHz on both clocks:
 
@@ -521,7 +563,7 @@ Shift is timed in mode ``shift`` at 100 MHz on both clocks:
    enable of every clock gate, so the gated registers shift too.
 3. Pulse ``clk`` and ``ring_clk`` at 10 ns. ``scan_in`` may arrive up to 5 ns
    after an edge, and ``scan_out`` settles within 5 ns of it, both counted
-   from the mean clock arrival at the registers.
+   from the reference register's clock arrival.
 4. For capture, set ``scan_en`` to 0 with ``test_mode`` still at 1.
 
 The constraints have no capture mode, and capture has not been simulated. In
@@ -534,20 +576,26 @@ function ``test_mode`` and ``scan_en`` must be 0.
      - Result
      - Run
    * - shift simulation of the final netlists, every chain
-     - passes, all 14 chains, 4,542 edges, ``clk`` and ``ring_clk`` in phase
-     - T9
-   * - shift setup at SS, the top's own run
-     - +4.36 ns
-     - T9
+     - passes, all 14 chains, 4,547 edges, ``clk`` and ``ring_clk`` in phase
+     - T10
+   * - shift setup at SS, the top's sign-off
+     - +4.26 ns
+     - T10
+   * - shift hold, the top's sign-off
+     - -14.6 ps (SS), -18.9 ps (FF), open, on the ``s_axis_tdata`` paths
+     - T10
    * - shift hold, flat timing of both levels
-     - -0.1 ps (SS), -4.5 ps (FF), open
-     - T9
+     - -25.0 ps (SS), -11.7 ps (FF), open
+     - T10
    * - unconstrained endpoints in ``shift``, flat timing
-     - 11,642, open
-     - T9
+     - none
+     - T10
    * - slice, ``shift`` mode at sign-off
-     - passes
-     - S9
+     - passes, setup +1.85 ns, hold +0.9 ps (FF)
+     - S12
+
+The shift simulation has not run on T11's chains, which have no final
+netlist yet.
 
 Memory BIST
 -----------
@@ -594,7 +642,7 @@ no run record measures it. March C- covers stuck-at, transition and
 address-decoder faults and coupling faults between words. With a solid
 background it does not aim at coupling between bits of one word.
 
-BIST over all 18 macros passes on T9's final netlist with the SRAMs'
+BIST over all 18 macros passes on T10's final netlist with the SRAMs'
 behavioural models, and fails as it should with a stuck bit planted in a
 bank's model and in the table's. The fakeram macros have no layout in the kit,
 so BIST has not run on a memory as built.
@@ -603,8 +651,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels and the bump map. The slice's
-come from S10, which repeats S9, and the top's from T9, which had no ECO
-stage. The top's views are written with the slices as their own views.
+come from S11, whose database S12 signed off on the current RTL. The top's
+come from T10, whose final database is that of its routing stage, since its
+ECO stage stopped in the router. No views exist yet of the top as built now,
+with T11's grid. The top's views are written with the slices as their own
+views.
 
 .. list-table::
    :header-rows: 1
@@ -630,8 +681,8 @@ stage. The top's views are written with the slices as their own views.
      - ``vpu_ss.lib``, ``_tt``, ``_ff``
      - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C, mode ``func``
      - the SRAMs' timing is typical only, derated by 10%, so paths through
-       them are estimates, and the top's view rests on the slice's, which
-       has one insertion delay for all its registers
+       them are estimates. The top's view rests on the slice's, carries no
+       OCV derate and counts its port delays from the clock port (see below)
    * - netlist
      - ``final.v``
      - ``final.v``
@@ -657,64 +708,115 @@ stage. The top's views are written with the slices as their own views.
      -
      - not available
      -
-     - waits on the top's drop
+     - waits on a sign-off of the top with the grid as built
 
 The Liberty views are written on the extracted routes, with propagated clocks
 and without a driving cell on the ports, since the timing model would
-otherwise count the driver into every arc. Their clock tree path arcs carry
-the level's insertion delay, 225.6 ps at SS and 140.9 ps at FF for the slice
-(S9's views). Because the slice's view has one insertion delay for all its
-registers, the top's view and the top's own run miss what flat timing of both
-netlists finds: in T9, setup -93.6 ps at SS against -44.2 ps, at the read
-crossbar's select registers, which are clocked about 73 ps after the slices'
-registers that they feed.
+otherwise count the driver into every arc. The slice's clock tree path arcs
+give its earliest and latest register arrival, 199.2 and 251.9 ps at SS and
+118.2 and 163.6 ps at FF (S11's views). The top's arcs of ``clk`` in T10's SS
+view run from 241.5 ps (earliest, rising) to 602.4 ps (latest, falling),
+wider than its registers' 478.2 to 595.1 ps, so the chip's clock tree should
+be balanced on the mean arrival given under Clocks. The top's sign-off times
+the slices by their views, and flat timing of both netlists finds worse paths
+across the boundary. In T10 it reads setup -113.2 ps at SS against the
+sign-off's -93.1 ps, into the slices from top registers that are clocked
+later than the slice registers that they feed (547.6 against 515.2 ps on the
+worst path).
+
+The top's views were read back in a wrapper by OpenSTA and OpenROAD with
+``make view_readback``, and each port's worst slack was compared with that of
+the final netlist and its parasitics. On T10's views the check fails at SS,
+TT and FF, for two reasons. The views, written by ``write_timing_model``,
+carry no OCV derate and keep only the longest path in a clock-to-output arc,
+so input checks and the hold of ``m_axis_tvalid`` read optimistic. The port
+delays, which the block's own constraints count from the reference register,
+count from the clock port at the boundary, so the clock-path credit that an
+output path shares with that register is lost and other output paths read
+pessimistic. The differences below are the view's slack less the netlist's,
+so a positive figure is optimistic (T10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - SS
+     - -55.0 to +44.2
+     - -78.3 to +134.3
+   * - TT
+     - -40.0 to +33.5
+     - -63.0 to +121.3
+   * - FF
+     - -31.3 to +27.8
+     - -54.7 to +115.4
+
+At SS the inputs read up to 44.2 ps optimistic in setup (``m_axis_tready``)
+and 55.2 ps in hold (``s_axis_tdata``), and the hold of ``m_axis_tvalid``
+134.3 ps. The other outputs read pessimistic, up to 55.0 ps in setup
+(``scan_out``) and 78.3 ps in hold (``m_axis_tdata[102]``). A chip-level
+analysis that reads the views must move the port delays to the clock port in
+the same way. The reference register's late arrival is added to the maximum
+input delays and taken from the minimum output delays, and its early arrival
+serves the other two. At SS in T10 the reference of ``clk`` arrives at 462.8
+ps early and 528.2 ps late, and that of ``ring_clk`` at 260.3 and 299.2 ps.
+The difference, 65.4 and 38.9 ps, is the credit that output paths lose. Until
+views of the top pass the check, port timing at the chip level should be
+checked on the netlist and its parasitics, or the view's slacks corrected by
+the differences above. The check reads the top's views only.
 
 Open items
 ----------
 
-The top is not signed off. These items stand open after T9, each with its
-figure.
+The top is not signed off. These items stand open, each with its figure and
+run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (T9)
+     - Figure
      - Bearing on integration
+   * - final database and sign-off of the top as built
+     - T11's ECO stage repaired on the extracted wires, but its router
+       stopped twice on DRT-1231 and its last run did not finish, so T11 has
+       no final database, views or sign-off
+     - the views and sign-off figures are T10's
    * - setup and hold
-     - setup -44.2 ps at SS (107 of 12,041 endpoints); hold -17.8, -19.2 and
-       -20.6 ps at SS, TT and FF from ``s_axis_tdata`` to the stream input's
-       skid register
-     - the stream input's hold rests on the front end until mended
-   * - port skew
-     - 48.8 ps against 45.45 ps at SS, the skid registers
-     - the stream input's registers are clocked later than the budget
-       assumes
+     - Setup -93.1 ps at SS on 292 of 12,045 endpoints, worst on the
+       program memory's march data, and at the ports -43.9 ps from
+       ``m_axis_tready`` and -6.4 ps to ``m_axis_tvalid``. Hold -14.6, -17.2
+       and -18.9 ps at SS, TT and FF from ``s_axis_tdata`` (T10). T11, routed
+       and before its ECO stage, reads setup -43.4 ps and hold -31.6 ps (SS)
+       and -24.9 ps (FF), and its ECO stage's own estimate -23.0 ps of setup
+     - the stream input's hold and ``m_axis_tready``'s setup rest on the
+       neighbours until closed (see Port timing budgets)
+   * - clock spread and slew
+     - 116.9 ps at SS over the registers of both levels, against 50 ps, and
+       clock slew 84.2 ps at TT against 60 ps on one register (T10)
+     - the insertion delay and spread of the top as built are not measured
    * - electrical
-     - slew up to 647 ps against 320 ps on 128 pins behind the core reset
-       synchronizer; 50.1 fF against 46.08 fF on one pin of the read crossbar
+     - slew up to 560 ps at SS against 320 ps on 181 pins, and 48.3 fF
+       against 46.08 fF on four pins in ``u_rdxbar`` (T10)
      - none at the pins
    * - flat timing
-     - setup -93.6 ps (``func``, SS); hold -20.9 ps (``func``, SS), -7.1 ps
-       (``func``, FF), -0.1 ps (``shift``, SS), -4.5 ps (``shift``, FF);
-       11,642 unconstrained endpoints in ``shift``
-     - the top's own run and its Liberty view do not show these paths
-   * - crossings
-     - 610 crossings between ``clk`` and ``ring_clk`` without a listed scheme
-     - none at the pins, since they are the command and reset handshakes
-       and the words that these qualify
-   * - power and drop
-     - no power figure, since the workload ran ``ring_clk`` at 1.3 ns, and
-       so no top drop and no report at 1.25 times peak
-     - the bump currents and the drop are still unknown
+     - setup -113.2 ps (``func``, SS), and hold -25.0 ps (SS) and -11.7 ps
+       (FF) in ``func`` and ``shift`` (T10)
+     - the top's sign-off and its Liberty view do not show these paths
+   * - IR drop
+     - 2.885% (VDD) and 2.689% (VSS) at peak against 2.0% on T10's grid,
+       and 1.033% and 1.022% estimated for the grid as built (T11)
+     - the drop at 1.25 times peak is not known
    * - RTL match
-     - 30 RTL registers without a register of their name in the final
-       netlist, cause not yet read
+     - 30 of 5,090 registers' next states differ from the RTL (T10). Their
+       cause is removed in the RTL that T11 is built from, whose synthesized
+       netlist passes the check
      - none known
-   * - ``bist_active``
-     - a setup path into the program memory's write data in every run from
-       T5 to T9
-     - an RTL change, with BIST's first write a cycle later
+   * - hand-off views
+     - ``make view_readback`` fails on T10's views at SS, TT and FF (see
+       Hand-off views)
+     - port timing read from the views needs the corrections given there
 
-The top had no ECO stage in T9. The slice's ECO stage swaps cells for faster
-ones of the same outline only, which cannot mend hold.
+The slice's ECO stage swaps cells for faster ones of the same outline only,
+and found nothing to swap in S11.

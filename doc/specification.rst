@@ -43,8 +43,9 @@ The parameter ``LANES_PER_SLICE`` is 2, so the engine has eight lanes. It may
 only be lowered to 1, and only if synthesis of the slice exceeds 40,000 cells.
 
 The plan first estimated about 27,000 cells for the slice and 18,000 for the
-top. Synthesis with two lanes gave 20,142 cells for the slice (run S9) and
-27,250 for the top (run T9), because the top's storage is larger than
+top. Synthesis with two lanes gave 20,142 cells for the slice (runs S9 to
+S11) and 27,432 for the top (run T10), and 27,150 for the top on the current
+RTL (run T11), because the top's storage is larger than
 estimated (the output FIFO, the skid buffers, the ring's staging rows and the
 trip pipeline's flops) and the lanes are smaller. The planned sizes are
 therefore about 20,000 cells for the slice and 27,000 for the top, as
@@ -74,29 +75,31 @@ are the 18 macros.
      - 20,142
      - 22,722
      - 90,888
-     - S9
+     - S11
    * - top
      - 1
-     - 27,250
-     - 35,045
-     - 35,045
-     - T9
+     - 27,432
+     - 36,465
+     - 36,465
+     - T10
    * - block
      -
-     - 107,818 in all
+     - 108,000 in all
      -
-     - 125,933
-     - S9, T9
+     - 127,353
+     - S11, T10
 
-The block holds 125,933 placed standard cells, against about 126,000 planned.
+The block holds 127,353 placed standard cells, against about 126,000 planned.
 The slice's 22,722 include 1,686 hold buffers, 241 clock buffers and 181
-dummy loads of its tree (S9). The top's 35,045 include 2,689 hold buffers
-from the clock-tree stage and 1,430 from the repair on global routes (T9).
-Its clock buffers and dummy loads are not recorded apart.
+dummy loads of its tree (S11). The top's 36,465 include 2,905 hold buffers
+from the clock-tree stage, 1,857 cells from the repair on global routes and
+1,782 clock buffers, 942 of which are the leaf trim's delay buffers (T10).
+The current RTL synthesizes to 27,150 cells at the top (T11), whose placed
+count waits on its final database.
 
-Taps, fill and decap are not yet measured for S9 and T9. An earlier build of
-the slice (S8) had 1,437 taps and 140,700 fillers. The number of decap and
-fill cells in the top's channels is not recorded.
+The slice has 371 taps and 1,066 endcaps, and takes 143,117 fill cells after
+routing (S11). The top has 3,350 taps and 5,890 endcaps, 9,738 decap and fill
+cells in its channels, and 1,544,468 fill cells after routing (T10).
 
 .. list-table::
    :header-rows: 1
@@ -763,10 +766,10 @@ abstract, before any clock tree, in the placement runs up to T3, so they are
 estimates. The ``strm_`` inputs were first given 80%, which left the slice 182
 ps at SS for the pin, the hold buffers that the fast corner needs with a
 minimum input delay of zero, and the register, and the first routed slice
-(S8) missed setup there by 20.5 ps. With 75% the slice passed sign-off in S9
-with a port skew of 24.0 ps. Sign-off times the top against the slice's
-Liberty view and does not compare the budgets of the two levels, which the
-flat timing of both levels does (see Clock trees).
+(S8) missed setup there by 20.5 ps. With 75% the slice passed sign-off in S9,
+and again in S11 and S12, with a port skew of 24.0 ps. Sign-off times the top
+against the slice's Liberty view and does not compare the budgets of the two
+levels, which the flat timing of both levels does (see Clock trees).
 
 Clock trees
 ~~~~~~~~~~~
@@ -788,15 +791,29 @@ the port, a trunk below the middle of the slice row, a buffer for each pair of
 slices and one below each slice's clock pin, so that all four see the same
 wire. The tree stage then balances that branch against the top's registers on
 slice port paths, at SS and FF together, by delay buffers ahead of the register
-tree or of the slices' trunk. In T9 the register tree took three.
+tree or of the slices' trunk, and learns each point's stage delay as it goes.
+In T10 it took one buffer ahead of the register tree, and in T11 one ahead of
+each. Before the balance, a leaf trim measures each leaf driver's mean
+register arrival at SS and puts delay buffers ahead of the drivers that lie
+early of a target, the arrival below which 98% of the registers lie in the
+first round, which later rounds keep. A leaf driven by a clock gate is delayed
+ahead of the gate.
+The trim added 942 buffers in T10 and 1,396 in T11.
 
 Repair keeps 30 ps of setup margin after the tree, since the slice lost 28 ps
 from the tree to extracted wires, and 15 ps at global route. Hold is repaired
 with 10 ps of margin, and at the port registers with 3 ps of hold and 5 ps of
 setup margin, using SLVT buffers only there.
 
-The trees as built measure as follows. Figures marked T9 will change with the
-top's next build.
+The ECO stage reads the routed database with its extracted parasitics, moves
+the registers that hang more than 25 um from their leaf to the nearest leaf,
+and repairs on the extracted wires. A trim of the routed clock in the ECO
+stage was tried on T10's routed database and left out, because every net that
+it touched lost its extracted parasitics, and the repairs after it ended at
+-47.1 ps of setup with 2,507 hold buffers (see the run record of T11).
+
+The trees as built measure as follows. The tree stage's figures are on
+placement parasitics and sign-off's on the extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -805,63 +822,76 @@ top's next build.
      - SS
      - FF
      - Run
-   * - slice, register arrival
-     - 254 to 297 ps, mean 270 ps
+   * - slice, register arrival, tree stage
+     - 254.2 to 297.1 ps, mean 269.8 ps
      - not recorded
-     - S9
-   * - slice, SRAM clock arrival
-     - 291 to 303 ps
+     - S11
+   * - slice, SRAM clock arrival, tree stage
+     - 290.7 to 302.5 ps
      - not recorded
-     - S9
+     - S11
+   * - slice, register arrival at sign-off
+     - 243.1 to 284.0 ps, mean 260.0 ps
+     - 135.5 to 172.5 ps, mean 150.2 ps
+     - S12
    * - slice, clock skew, port skew, clock slew (sign-off)
      - 40.9, 24.0, 17.0 ps
      -
-     - S9
-   * - slice, insertion delay in its Liberty views
-     - 225.6 ps
-     - 140.9 ps
-     - S9's views, read in T6 and T9
-   * - top, mean register arrival (sign-off)
-     - 498 ps
+     - S12
+   * - slice, clock tree path arcs of its Liberty views
+     - 199.2 to 251.9 ps, mean 225.6 ps
+     - 118.2 to 163.6 ps, mean 140.9 ps
+     - S11's views, read in T10 and T11
+   * - top, register arrival, tree stage
+     - 432.5 to 461.4 ps (T10), 455.0 to 488.9 ps (T11)
+     - 239.1 to 261.3 ps (T10), 253.8 to 285.1 ps (T11)
+     - T10, T11
+   * - top, arrival at the slices' clock pins, tree stage
+     - 205.3 to 205.8 ps (T10), 217.8 to 218.3 ps (T11)
+     - 122.7 to 123.2 ps (T10), 129.3 to 129.8 ps (T11)
+     - T10, T11
+   * - slices' registers against the top's port registers, tree stage
+     - 10.4 ps early (T10), 22.0 ps early (T11)
+     - 13.6 ps late (T10), 5.5 ps late (T11)
+     - T10, T11
+   * - top, register arrival at sign-off
+     - 478.2 to 595.1 ps, mean 520.9 ps
+     - 265.8 to 359.8 ps, mean 302.6 ps
+     - T10
+   * - top, clock skew, port skew against 45.45 ps, clock slew (sign-off)
+     - 116.9 ps, 34.8 ps, 84.2 ps at TT on one register clock pin
+     - port skew 29.2 ps
+     - T10
+   * - slices' registers, flat timing of both levels
+     - 479.5 to 544.9 ps
      - not recorded
-     - T9
-   * - top, register clock spread after the tree stage
-     - 90.1 ps
-     - 64.2 ps
-     - T9
-   * - top, clock skew and clock slew (sign-off)
-     - 141 ps, 58 ps
-     - not recorded
-     - T9
-   * - top, port skew against 45.45 ps (sign-off)
-     - 48.8 ps, 50 of 418 port registers over
-     - not recorded
-     - T9
-   * - top, arrival at the slices' clock pins
-     - 264.2 to 276.5 ps
-     - not recorded
-     - T9
-   * - slices' registers against the top's register mean (498.2 ps)
-     - -8.4 to +3.9 ps
-     - not recorded
-     - T9
-   * - slices against the top's port registers after the tree stage
-     - 14.0 to 14.6 ps late
-     - 11.2 to 11.7 ps early
-     - T9
+     - T10
+   * - top, ``ring_clk`` register arrival at sign-off
+     - 264.0 to 301.8 ps, mean 279.7 ps
+     - 139.2 to 165.9 ps, mean 150.1 ps
+     - T10
 
-The slice's Liberty views are written without a driving cell on the clock
-port, while the slice's own constraints drive every input with a
-``BUFx2_ASAP7_75t_R``. The rest of the 44 ps between the views' 225.6 ps and
-the 270 ps mean of S9's register arrivals is not yet accounted for. The window
-is met at SS for each slice's mean (T9), but not between single registers.
-Flat timing of both levels (T9) finds the read crossbar's select registers
-clocked about 73 ps after the slices' registers that they feed, which gives
-setup -93.6 ps at SS in ``func`` against -44.2 ps in the top's own run, since
-the slice's view carries one insertion delay for all its registers. The port skew of the top is over its
-limit at the stream input's skid registers, which are clocked up to 49 ps
-after the port registers' mean. The ``ring_clk`` trees' figures are not
-recorded.
+The slice's Liberty views are written on the extracted wires without a
+driving cell on the clock port, and their arcs give the earliest and latest
+register arrival. The top's tree stage balances on their mean, 225.6 ps at
+SS. Sign-off drives the slice's clock port with a ``BUFx2_ASAP7_75t_R``, as
+the slice's constraints do, and reads a mean of 260.0 ps (S12). How much of
+the 34.4 ps between the two that driver accounts for is not yet measured.
+
+The window of 45 ps is met for each slice's mean in the tree stage of T10 and
+T11, and on the extracted wires ``check_targets`` finds each slice's
+insertion within it (T10). It is not met between single registers. The
+routed clock spreads the top's registers over 116.9 ps at SS, against 28.8 ps
+in T10's tree stage, and the registers of both levels over the same 116.9 ps,
+against the 50 ps that the specification allows. Flat timing of both levels
+(T10) reads setup -113.2 ps at SS into ``u_slice3``'s ``strm_wdata`` inputs
+from the stream input's ``issued_entry`` register, clocked at 547.6 ps against
+515.2 ps at the capturing slice register, and -75.4 ps into ``u_slice2``'s
+operand registers from the read crossbar's select registers, clocked at 581.7
+ps against 511.9 ps. The top's sign-off, which times the slices by their
+views, reads -93.1 ps. No clock figure of T11 exists beyond its tree stage.
+The ``ring_clk`` tree meets its port skew with 22.1 ps at SS against 500 ps
+(T10).
 
 Resets
 ~~~~~~
@@ -970,19 +1000,21 @@ All 658 signal pins lie on the south edge on M5, on every second track
    * - die
      - 1:2
      - 73.01 x 146.07 um (1:2.001), 10,664 um2
-     - S9
+     - S11
    * - core
      -
      - 70.85 x 143.91 um, 10,195.7 um2
-     - S9
+     - S11
    * - utilization, cells, taps and macros
      - 54%
      - 54.8%
-     - S9
+     - S11
    * - cell area without macros
      -
      - 2,731.58 um2
-     - S9
+     - S11
+
+The database of S11 is the one that S12 signed off on the current RTL.
 
 Top
 ~~~
@@ -1011,8 +1043,8 @@ at 56 um, and the trial global route of T3 kept it there. It routed without
 overflow, with the strip's
 centre near full capacity and the rest at about half. A lower strip would
 overflow there, and a higher one would change the die, which the ratio and
-the slice row fix. In T9 the global route needed 34 of its 50 extra
-iterations to reach zero overflow, so the margin is thin.
+the slice row fix. The global route still needs extra iterations to reach
+zero overflow, 17 of its 50 in T10 and 14 in T11, so the margin is thin.
 
 The west end holds the stream input and the lookup table, next to the strip,
 and the east end holds the stream output, the program memory and the
@@ -1037,31 +1069,33 @@ every free site in the channels' rows takes a decap or filler cell.
    * - die
      - 2.5:1
      - 516.40 x 206.55 um (2.500:1), 106,663 um2
-     - T9
+     - T10
    * - core
      -
      - 512.08 x 202.23 um, 103,558 um2
-     - T9
+     - T10
    * - utilization, cells, taps and macros
      -
-     - 50.0%
-     - T9
+     - 50.2%
+     - T10
    * - channels
      - at most 12 um
      - 11.66 um
-     - T9
+     - T10
    * - strip height, in the core
      - 56 um
      - 56.16 um
      - derived from the die
    * - cell area without macros
      -
-     - 4,690.74 um2
-     - T9
+     - 4,813.40 um2
+     - T10
    * - signal pins on their edges
      - all
      - 369 of 369
-     - T9
+     - T10
+
+T11 keeps this floorplan, with the same die, slice row and macro places.
 
 The pins of the top and their places are given in the integration notes.
 
@@ -1144,28 +1178,34 @@ estimates added.
    * - slice, power in the peak window
      -
      - 21.3 mW, of which SRAMs 12.5 mW
-     - S9
+     - S12
    * - slice, static drop at peak power
      - 0.4% (2.8 mV)
      - 0.386% (2.70 mV)
-     - S9
+     - S12
    * - top, power in the peak window
      -
-     - not measured
-     - T9
-   * - top, static drop at peak power
+     - 120.3 mW at TT, the slices included
+     - T10
+   * - top, static drop at peak power, T10's grid
      - 2.0% (14.0 mV)
-     - not measured
-     - T9
+     - 2.885% on VDD (20.2 mV), 2.689% on VSS
+     - T10
+   * - top, static drop at peak power, the grid as built
+     - 2.0% (14.0 mV)
+     - 1.033% on VDD, 1.022% on VSS, an own estimate on T10's cells
+     - T11
    * - both levels, drop per rail at 1.25 times peak
      - 3% (21 mV)
      - not measured
-     - T9
+     -
 
 Before the east pair, S8 dropped 0.498% on VDD and 0.552% on VSS. The top's
-power check had no figure in T9, because the workload runs ``ring_clk`` at
-1.3 ns, faster than the 10 ns at which ``func`` signs it off. The drop of
-both levels at 1.25 times peak waits on the top's drop.
+drop at peak has a sign-off figure only on T10's grid. On the grid as built,
+the estimate and the slice's 0.386% give 1.42% at peak and 1.77% at 1.25
+times peak on VDD, if the worst drops of the two levels add, against 2.4% and
+3%. The report at 1.25 times peak power reads both levels' sign-off reports
+and waits on the top's sign-off with this grid.
 
 Routing layers and cells
 ------------------------
@@ -1173,10 +1213,9 @@ Routing layers and cells
 The slice routes on M1 to M6. The top routes signals on M1 to M7, and M8 and
 M9 carry power only. SLVT cells are at most 35% of each level's cells.
 
-The flow routes signals from M2 up. The slice routed on M2 to M6 (S9) and the
-top on M2 to M7 with its clock on M5 to M7 (T9), each with no router
-violations. In the top's global route M2 gives up 35% of its capacity and M3
-to M7 25%, because M2 carries the strip's pin access and held most of the
-violations of the top's first router pass (T4). SLVT cells are 3,224 of the
-top's 35,045 (9.2%, T9). The slice's share is not in the record of S9, and was
-10.3% in S8.
+The flow routes signals from M2 up. The slice routed on M2 to M6 (S11) and
+the top on M2 to M7 with its clock on M5 to M7 (T10, T11), each with no
+router violations. In the top's global route M2 gives up 35% of its capacity
+and M3 to M7 25%, because M2 carries the strip's pin access and held most of
+the violations of the top's first router pass (T4). SLVT cells are 7.6% of the
+top's cells (T10) and 7.8% of the slice's (S11).
