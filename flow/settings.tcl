@@ -134,10 +134,10 @@ foreach flavor {L R SL} {
   lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
 
-# final database: each level's comes from its ECO stage (the slice's swaps Vt only; the top's
-# repairs and routes again)
+# final database: the slice's from its ECO stage, which swaps Vt only; the top's from the
+# clock's Vt trim on the database that its ECO stage repaired and routed again
 set final_source(vpu_slice) 6_eco.odb
-set final_source(vpu) 6_eco.odb
+set final_source(vpu) 6_clock_vt.odb
 
 # reports
 set slvt_limit 0.35

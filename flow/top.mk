@@ -42,6 +42,10 @@ $(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef flow/eco_top.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/top_repair.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV),flow/eco_top.tcl,$@)
 
+# the clock's Vt trim on the extracted wires, which changes no wire
+$(TOP_DIR)/6_clock_vt.odb: $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef flow/clock_vt.tcl flow/clock_procs.tcl $(TOP_COMMON)
+	$(call openroad_stage,$(TOP_ENV),flow/clock_vt.tcl,$@)
+
 # final database and its views by the levels' common stage, and the GDS with the slice's
 # layout merged in
 top_final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
@@ -49,7 +53,7 @@ top_final: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds
 # the stage writes the DEF, netlist, parasitics and constraints after the database
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/final.sdc: $(TOP_DIR)/final.odb
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_eco.odb flow/final.tcl $(TOP_COMMON)
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_clock_vt.odb flow/final.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV),flow/final.tcl,$@)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/gds.py
