@@ -20,11 +20,10 @@ with open(layer_names) as stream:
     for name, layer, datatype in re.findall(r"<name>\d+\s*/\s*\d+\s+(\S+) drawing</name>\s*<source>(\d+)/(\d+)@", stream.read()):
         numbers[name] = (int(layer), int(datatype))
 
-# lower metals solid, the power layers M8 and M9 hatched so that the wiring shows through
+# the power mesh on M8 and M9 is left out: with a pair every 6.25 um it hides the wiring below
 colours = {
     "M1": ("#3b6fd6", 0), "M2": ("#d9413b", 0), "M3": ("#3fae49", 0), "M4": ("#e8a33d", 0),
     "M5": ("#9b59b6", 0), "M6": ("#17a2b8", 0), "M7": ("#e0609a", 0),
-    "M8": ("#b0b0b0", 5), "M9": ("#ffffff", 9),
 }
 for name in colours:
     if name not in numbers:
