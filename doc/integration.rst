@@ -316,7 +316,12 @@ registers is -43.9 ps at SS (116 endpoints), and setup from the core reset's
 hold register to ``m_axis_tvalid`` is -6.4 ps at SS. T11's routed top, before
 its ECO stage, reads hold -31.6 ps (SS) and -24.9 ps (FF) on the same
 ``s_axis_tdata`` paths, and the ECO stage's own estimate left setup at -23.0
-ps on the output FIFO's ``m_axis_tdata`` registers. Until a sign-off of the
+ps on the output FIFO's ``m_axis_tdata`` registers, and T12's final stage
+-35.6 ps there. From the RTL after T12 the output FIFO has two output
+registers that take turns at the port: ``m_axis_tready`` reaches only the
+turn, the shown register's valid flag and the drain's credit counter, and
+the stream outputs leave the shown register through a two-input select. No
+routed top has been timed with this change yet. Until a sign-off of the
 top shows these paths met, the neighbours should allow for them. The path from
 the front end needs about 32 ps of delay beyond the zero minimum,
 ``m_axis_tready`` should arrive within about 366 ps rather than 410 ps, and

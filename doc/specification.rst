@@ -652,7 +652,14 @@ overflow bit. The fill length is recorded in beats.
 
 The drain reads D beats from word 0 of the stream set and sends them with
 ``m_axis_tlast`` on the last. Drain reads are issued only against free space
-in the eight-beat output FIFO. The fill follows the drain through the set: it
+in the eight-beat output FIFO: six entries and two output registers that take
+turns at the port. ``m_axis_tdata``, ``m_axis_tvalid`` and ``m_axis_tlast``
+leave the shown register through a two-input select, and ``m_axis_tready``
+reaches only the shown register's valid flag, the turn and the drain's credit
+counter; which register loads from the entries depends on registered state
+alone, so that the port's ready does not fan out to the 128 data registers
+(run T12's worst path, see the runs). A stream at one beat a cycle passes
+without a gap. The fill follows the drain through the set: it
 writes a beat only after the drain has read it. The two ports use opposite
 slice pairs in each cycle, and the drain goes first when they meet.
 
