@@ -14,6 +14,7 @@ step_done load
 set clock_bottom_layer M2
 set layer_adjustments [list M2-$top_layer 0.25]
 set detailed_route_args {}
+set route_repair_design_args {}
 set level_settings [file join [file dirname [info script]] route_$level.tcl]
 if {[file exists $level_settings]} {
   source $level_settings
@@ -46,7 +47,7 @@ step_done global_timing
 # repair on the global routes, then route again the nets that repair and legalization changed
 set cells_before_repair [llength [$block getInsts]]
 set masters_before_repair [instance_masters $block]
-repair_design_with_scan_enable
+repair_design_with_scan_enable {*}$route_repair_design_args
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold_in_two_passes $hold_margin $port_hold_margin $port_setup_margin
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]

@@ -14,3 +14,8 @@ set ::constraints_on_wires 1
 
 # the top frees test_mode as well as the scan enable for its repairs
 source [file join [file dirname [info script]] top_repair.tcl]
+
+# the slew on the extracted wires of T12 exceeded the limit by up to 12% on 22 pins (the read
+# crossbar's lanes into the slices), where the ECO stage finds no place for a buffer over the
+# slices; the repair on the global routes therefore keeps 15% below the limit
+set route_repair_design_args [list -slew_margin 15]

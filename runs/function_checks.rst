@@ -301,6 +301,16 @@ slice's mutants check was not run again.
      - Not equivalent, but with fault-free banks the write stores the value
        already held and no output changes. Only a faulty bank model shows it.
 
+The RTL of commit 48731cc (the output FIFO's two output registers) moved
+the draw once more. ``signoff run signoff/vpu.toml --only
+lock,design,bench,coverage,mutants -j 3`` on it passed every check, the
+mutants with 86.7% of all and 100% of control (541 s); the survivors are 10,
+18, 22 and 24, the same four as in the table (``access_ce``, the reset value
+of ``access_sel``, ``mbist_fail`` stuck at 0 and the reset value of
+``valid5``). No mutant of the new output registers survived. The bench's
+throughput figures did not move (``cmul_cycles`` 268, ``add8_cycles``,
+``lookup_cycles`` and ``max_cycles`` 524, ``sum_cycles`` 268).
+
 The mutants of the slice are drawn in ``u_slice0`` and judged through the
 top's testbench, so five of the slice's survivors change only slice outputs
 that the top does not use. The slice has no bench of its own in its

@@ -274,6 +274,17 @@ decided something are linked in the last column.
      - 0
      - not read
      - :doc:`top_t11`
+   * - T12
+     - ``vpu``
+     - T11's routed database, flow of 7dc2138
+     - ECO (all signal wires routed again), clock Vt trim, final, GDS; sign-off stopped with the machine
+     - -35.6
+     - -1,216.6
+     - -1.9
+     - 0
+     - 0
+     - not read
+     - :doc:`top_t12`
    * - F1
      - both
      - 961cfb3
@@ -289,6 +300,17 @@ decided something are linked in the last column.
      - ``vpu``
      - 1d07f28
      - mutants check alone, with the case for survivor 112
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function_checks`
+   * - F3
+     - ``vpu``
+     - 48731cc
+     - lock, design, bench, coverage and mutants, after the output FIFO change
      -
      -
      -
