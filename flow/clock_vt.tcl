@@ -1,6 +1,11 @@
 set ::clock_tree_built 1
 set multi_corner 1
-set input_db $::env(LEVEL_DIR)/6_eco.odb
+# the ECO stage's database, or the routing stage's where a run leaves the ECO stage out
+set source_stage 6_eco
+if {[info exists ::env(CLOCK_VT_SOURCE)]} {
+  set source_stage $::env(CLOCK_VT_SOURCE)
+}
+set input_db $::env(LEVEL_DIR)/$source_stage.odb
 
 # the constraints are read after the parasitics, as in the ECO stage, so that the port
 # reference is chosen on the extracted wires
@@ -12,7 +17,7 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 
 set block [ord::get_db_block]
 foreach scene $corners {
-  read_spef -corner $scene $out/6_eco.spef
+  read_spef -corner $scene $out/$source_stage.spef
 }
 set ::env(SDC_FILE) $sdc_file
 read_sdc $sdc_file

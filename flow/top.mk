@@ -42,9 +42,15 @@ $(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef flow/eco_top.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/top_repair.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV),flow/eco_top.tcl,$@)
 
-# the clock's Vt trim on the extracted wires, which changes no wire
-$(TOP_DIR)/6_clock_vt.odb: $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_eco.spef flow/clock_vt.tcl flow/clock_procs.tcl $(TOP_COMMON)
-	$(call openroad_stage,$(TOP_ENV),flow/clock_vt.tcl,$@)
+# the clock's Vt trim on the extracted wires, which changes no wire. TOP_ECO=0 leaves the ECO
+# stage out and trims the routing stage's database: the ECO stage routes every signal wire again
+# (two hours on 12 threads), which a session that must also hold the sign-off cannot always
+# afford; such a run's record says so
+TOP_ECO ?= 1
+CLOCK_VT_SOURCE := $(if $(filter 0,$(TOP_ECO)),6_route,6_eco)
+
+$(TOP_DIR)/6_clock_vt.odb: $(TOP_DIR)/$(CLOCK_VT_SOURCE).odb $(TOP_DIR)/$(CLOCK_VT_SOURCE).spef flow/clock_vt.tcl flow/clock_procs.tcl $(TOP_COMMON)
+	$(call openroad_stage,$(TOP_ENV) CLOCK_VT_SOURCE=$(CLOCK_VT_SOURCE),flow/clock_vt.tcl,$@)
 
 # final database and its views by the levels' common stage, and the GDS with the slice's
 # layout merged in
