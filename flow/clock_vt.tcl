@@ -7,21 +7,10 @@ if {[info exists ::env(CLOCK_VT_SOURCE)]} {
 }
 set input_db $::env(LEVEL_DIR)/$source_stage.odb
 
-# the constraints are read after the parasitics, as in the ECO stage, so that the port
-# reference is chosen on the extracted wires
-set sdc_file $::env(SDC_FILE)
-set ::env(SDC_FILE) $::env(LEVEL_DIR)/6_eco_no_constraints.sdc
-close [open $::env(SDC_FILE) w]
-source [file join [file dirname [info script]] load.tcl]
+set spef_file $::env(LEVEL_DIR)/$source_stage.spef
+source [file join [file dirname [info script]] load_extracted.tcl]
 source [file join [file dirname [info script]] clock_procs.tcl]
-
 set block [ord::get_db_block]
-foreach scene $corners {
-  read_spef -corner $scene $out/$source_stage.spef
-}
-set ::env(SDC_FILE) $sdc_file
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 step_done load
 
 # The routed clock spreads the top's registers over about 118 ps at SS where the tree stage's

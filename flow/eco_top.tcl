@@ -2,27 +2,14 @@ set ::clock_tree_built 1
 set multi_corner 1
 set input_db $::env(LEVEL_DIR)/6_route.odb
 
-# the port budgets count from the register nearest the clock's mean arrival, which the
-# constraints pick as they are read; read before any wire, they took one that the routed
-# wires put 93 ps after the registers' mean (run T10), so they are read after the parasitics
-set sdc_file $::env(SDC_FILE)
-set ::env(SDC_FILE) $::env(LEVEL_DIR)/6_eco_no_constraints.sdc
-close [open $::env(SDC_FILE) w]
-source [file join [file dirname [info script]] load.tcl]
+set spef_file $::env(LEVEL_DIR)/6_route.spef
+source [file join [file dirname [info script]] load_extracted.tcl]
 source [file join [file dirname [info script]] top_repair.tcl]
 
 set block [ord::get_db_block]
 set top_layer $top_routing_layer($level)
 set_dont_use $dont_use_cells
 step_done load
-
-# the routing stage's extracted parasitics at both corners, then the constraints
-foreach scene $corners {
-  read_spef -corner $scene $out/6_route.spef
-}
-set ::env(SDC_FILE) $sdc_file
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 foreach name [array names ::clock_arrival::chosen] {
   puts "port reference of $name"
 }

@@ -39,7 +39,7 @@ $(TOP_DIR)/6_eco_summary.txt $(TOP_DIR)/6_eco.spef: $(TOP_DIR)/6_eco.odb
 # the stage reads the parasitics that routing wrote after its database
 $(TOP_DIR)/6_route.spef: $(TOP_DIR)/6_route.odb
 
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef flow/eco_top.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/top_repair.tcl $(TOP_COMMON)
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef flow/eco_top.tcl flow/load_extracted.tcl flow/eco_clock.tcl flow/clock_procs.tcl flow/top_repair.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV),flow/eco_top.tcl,$@)
 
 # the clock's Vt trim on the extracted wires, which changes no wire. TOP_ECO=0 leaves the ECO
@@ -49,7 +49,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_route.odb $(TOP_DIR)/6_route.spef flow/eco_to
 TOP_ECO ?= 1
 CLOCK_VT_SOURCE := $(if $(filter 0,$(TOP_ECO)),6_route,6_eco)
 
-$(TOP_DIR)/6_clock_vt.odb: $(TOP_DIR)/$(CLOCK_VT_SOURCE).odb $(TOP_DIR)/$(CLOCK_VT_SOURCE).spef flow/clock_vt.tcl flow/clock_procs.tcl $(TOP_COMMON)
+$(TOP_DIR)/6_clock_vt.odb: $(TOP_DIR)/$(CLOCK_VT_SOURCE).odb $(TOP_DIR)/$(CLOCK_VT_SOURCE).spef flow/clock_vt.tcl flow/load_extracted.tcl flow/clock_procs.tcl $(TOP_COMMON)
 	$(call openroad_stage,$(TOP_ENV) CLOCK_VT_SOURCE=$(CLOCK_VT_SOURCE),flow/clock_vt.tcl,$@)
 
 # final database and its views by the levels' common stage, and the GDS with the slice's

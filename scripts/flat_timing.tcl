@@ -128,19 +128,11 @@ if {[llength $failures]} {
 say "cells: top [dict get $leaves top], [join [lmap slice $slices {format "%s %d" $slice [dict get $leaves $slice]}] {, }]"
 
 # parasitics: the top's, then the slice's on each instance; every file must annotate nets
-proc capture_string {script} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel #0 $script} message]
-  set text [sta::redirect_string_end]
-  if {$failed} {
-    error "$message\n$text"
-  }
-  return $text
-}
+source [file join [file dirname [info script]] capture.tcl]
 
 # drivers without parasitics, and with some of their net's pins left out
 proc unannotated {} {
-  set report [capture_string report_parasitic_annotation]
+  set report [capture_output report_parasitic_annotation]
   if {![regexp {Found (\d+) unannotated drivers} $report -> count] || ![regexp {Found (\d+) partially unannotated drivers} $report -> partly]} {
     error "unread annotation report: $report"
   }
@@ -153,7 +145,7 @@ foreach slice $slices {
   lappend spef_reads $slice [list read_spef -path $slice $::env(SLICE_SPEF)]
 }
 foreach {where command} $spef_reads {
-  if {[catch {capture_string $command} text]} {
+  if {[catch {capture_output $command} text]} {
     fail "parasitics of $where: $text"
     continue
   }
@@ -171,7 +163,7 @@ foreach {where command} $spef_reads {
 # an output pin with no net, such as the clock tree's dummy loads, or with no load on its net,
 # has no wire to annotate
 if {$before > 0} {
-  set listed [lmap name [regexp -all -inline -line {^ \S+$} [capture_string {report_parasitic_annotation -report_unannotated}]] {string trim $name}]
+  set listed [lmap name [regexp -all -inline -line {^ \S+$} [capture_output {report_parasitic_annotation -report_unannotated}]] {string trim $name}]
   if {[llength $listed] != $before} {
     fail "the annotation report lists [llength $listed] of its $before unannotated drivers"
   }
@@ -203,7 +195,7 @@ if {[llength $failures]} {
 
 # constraints as sign-off reads them, with the tree built
 set ::clock_tree_built 1
-if {[catch {capture_string [list read_sdc constraints/vpu_$mode.sdc]} text]} {
+if {[catch {capture_output [list read_sdc constraints/vpu_$mode.sdc]} text]} {
   fail "constraints: $text"
   finish
 }
@@ -217,7 +209,7 @@ foreach name [array names ::clock_arrival::chosen] {
 }
 
 # unconstrained endpoints and other setup faults: the levels alone have none, so any is new here
-set text [capture_string {check_setup -verbose}]
+set text [capture_output {check_setup -verbose}]
 set findings {}
 foreach line [split [string trim $text] "\n"] {
   if {[string trim $line] eq ""} {

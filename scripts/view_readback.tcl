@@ -25,19 +25,11 @@ proc finish {} {
   exit 0
 }
 
-proc capture {script} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel #0 $script} message]
-  set text [sta::redirect_string_end]
-  if {$failed} {
-    error "$message\n$text"
-  }
-  return $text
-}
+source [file join [file dirname [info script]] capture.tcl]
 
 # a warning while the constraints are read means a command that matched nothing
 proc read_constraints {file} {
-  set text [capture [list read_sdc $file]]
+  set text [capture_output [list read_sdc $file]]
   set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $text]
   if {[llength $warnings]} {
     error "[llength $warnings] messages while reading $file, first: [lindex $warnings 0]"
