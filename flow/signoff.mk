@@ -51,10 +51,11 @@ own_checks:
 	$(call summary_step,ir_report)
 
 # every level from its sources to GDS, the sign-off command at each level, then the own checks;
-# the target fails if a level's verdict is FAIL or an own check fails
+# the target fails if a level's verdict is FAIL or an own check fails. The slice's sign-off
+# (11 minutes on six jobs, run S13) runs beside the top's flow, which needs only its views
 signoff:
 	@rm -rf $(SIGNOFF_SUMMARY)
-	$(MAKE) signoff_slice
+	$(MAKE) -j 2 signoff_slice handoff
 	$(MAKE) signoff_top
 	$(MAKE) own_checks
 	@for report in $(SLICE_REPORT) $(TOP_REPORT); do \
