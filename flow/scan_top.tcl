@@ -162,6 +162,29 @@ foreach {index clock} $chains {
   stitch_chain $index [dict get $orders $index] $pass_buffer
 }
 
+# and a buffer at each scan input: the ports get theirs from buffer_ports in global placement,
+# before these chains exist, and T13's sign-off found scan_in[8] wired straight to a flop's SI
+lassign $pass_buffer buffer_master buffer_input buffer_output
+set core [$block getCoreArea]
+lassign [centre [$block getDieArea]] die_x die_y
+foreach {index clock} $chains {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set port_net [$port getNet]
+  set first_si [[lindex [dict get $orders $index] 0] findITerm SI]
+  set master [$db findMaster $buffer_master]
+  set buffer [odb::dbInst_create $block $master "scan_in${index}_buffer"]
+  set buffered [odb::dbNet_create $block "scan_in${index}_buffered"]
+  $first_si disconnect
+  $first_si connect $buffered
+  [$buffer findITerm $buffer_input] connect $port_net
+  [$buffer findITerm $buffer_output] connect $buffered
+  lassign [centre [$port getBBox]] port_x port_y
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $port_x))}]
+  set y [expr {$port_y <= $die_y ? [$core yMin] : [$core yMax] - [$master getHeight]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # the scan enable reaches every scan flop and clock gate: a tree of 24 loads a buffer, from a
 # stronger port buffer
 set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
