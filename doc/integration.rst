@@ -10,13 +10,14 @@ the register ring, clocks, resets, test and BIST pins lie on the south edge.
 Its function is given in the specification and its ports and registers in
 the interface specification.
 
-The slice is signed off in run S9, repeated from a clean checkout by S10 and
-on the current RTL by S12, which signed off the database of S11. The top is
-not. Its last sign-off, run T10, ended ``SIGNOFF FAIL`` with the items listed
-under Open items. Run T11 built the top from the current RTL with the power
-grid described here and routed it, but its ECO stage did not finish, so the
-top as built now has no sign-off figure yet. Each figure below names the run
-that measured it. Figures that rest on the SRAMs' typical-only, abstract views
+The slice is signed off in run S9, repeated from a clean checkout by S10, on
+the current RTL by S12, which signed off the database of S11, and from an
+empty build by S13 with the same figures. The top is not signed off. Run T13
+built it from an empty build on the current RTL (commit 48731cc), with the
+power grid described here, through its ECO stage and the clock Vt trim. Its
+sign-off passes every check but slack and electrical, which stand open with
+the items listed under Open items. Each figure below names the run that
+measured it. Figures that rest on the SRAMs' typical-only, abstract views
 are estimates.
 
 Outline and layers
@@ -29,8 +30,8 @@ Outline and layers
      - ``vpu``
      - ``vpu_slice``
    * - die
-     - 516.40 x 206.55 um (T10, T11)
-     - 73.01 x 146.07 um (S11)
+     - 516.40 x 206.55 um (T13)
+     - 73.01 x 146.07 um (S11, S13)
    * - core margin
      - 2.16 um
      - 1.08 um
@@ -52,7 +53,7 @@ the south edge (see the specification, section Floorplan).
 Pins
 ----
 
-The top has 369 signal pins, each on its edge (T10, T11). They are spread
+The top has 369 signal pins, each on its edge (T13). They are spread
 evenly over their edge or part of it, one pin for a fixed number of tracks,
 with a clear length of four pitches at each end. Each pin is the layer's
 minimum width (0.024 um) and 0.192 um long. Within a group the pins follow in
@@ -176,45 +177,61 @@ views do not give that figure (see Hand-off views).
      - 302.6 ps
      - T10
    * - ``clk``, the top's registers, earliest to latest
-     - 478.2 to 595.1 ps (116.9 ps)
-     - 265.8 to 359.8 ps (94.0 ps)
-     - T10
+     - 499.5 to 590.6 ps (91.1 ps)
+     - 283.4 to 374.5 ps (91.1 ps)
+     - T13
    * - ``clk``, the slices' registers, flat timing of both levels
-     - 479.5 to 544.9 ps
+     - means 528.5, 515.1, 511.8 and 508.4 ps, each slice within 40.3 ps
      - not recorded
-     - T10
+     - T13
+   * - ``clk``, every register of both levels, flat timing
+     - 491.6 to 590.6 ps (99.0 ps)
+     - 311.0 to 374.5 ps
+     - T13
+   * - ``clk``, the slices' insertion, and against the top's registers,
+       limit 45.45 ps
+     - 507.4 to 527.1 ps (the top's 281.8 to 301.6 ps and the slice's
+       225.6 ps), -3.1 to -22.8 ps
+     - not recorded
+     - T13
    * - ``clk``, port registers against the mean, limit 45.45 ps
-     - 34.8 ps, none of 417 over
-     - 29.2 ps, none over
-     - T10
+     - passes in T13's sign-off, 34.8 ps and none of 417 over in T10
+     - 29.2 ps, none over (T10)
+     - T13, T10
    * - ``clk``, clock slew, limit 60 ps
-     - 84.2 ps at TT on one register clock pin (``u_trip/ctl_group[4]``)
+     - passes in T13's sign-off, 84.2 ps at TT on one register clock pin
+       (``u_trip/ctl_group[4]``) in T10
      -
-     - T10
+     - T13, T10
    * - ``clk``, the top's registers after the tree stage, placement estimate
-     - 455.0 to 488.9 ps, mean 465.2 ps
-     - 253.8 to 285.1 ps, mean 265.6 ps
-     - T11
+     - 421.2 to 440.9 ps
+     - not recorded
+     - T13
    * - ``ring_clk``, mean arrival, earliest to latest
      - 279.7 ps, 264.0 to 301.8 ps
      - 150.1 ps, 139.2 to 165.9 ps
      - T10
+   * - ``ring_clk``, registers after the tree stage, placement estimate
+     - 290.8 to 305.5 ps
+     - not recorded
+     - T13
    * - ``ring_clk``, port registers against the mean, limit 500 ps
      - 22.1 ps
      - 15.8 ps
      - T10
 
-T10's figures are on the extracted wires, with a ``BUFx2_ASAP7_75t_R`` driving
-each clock pin as the port constraints assume, from its sign-off and, for the
-slices, from the flat timing of both levels. The tree stage's estimate does
-not hold on the routed clock. T10's tree stage put the top's registers within
-28.8 ps at SS on placement parasitics, and the routed clock spread them over
-116.9 ps. The registers of both levels together spread over the same 116.9 ps
-at SS, against the specification's 50 ps. The ECO stage, which T11 ran up to
-its router, moves six registers that hung far from their leaf to a nearer one,
-among them the register with 84.2 ps of clock slew. No insertion delay or
-spread has been measured on T11's routed clock, so T10's are the latest
-measured figures.
+T13's figures, other than the tree stage's, are on the extracted wires of
+its final database, from ``check_targets`` and the flat timing of both
+levels. T10's are from its
+sign-off, with a ``BUFx2_ASAP7_75t_R`` driving each clock pin as the port
+constraints assume. The tree stage's estimate does not hold on the routed
+clock. T13's tree stage put the top's registers at 421.2 to 440.9 ps at SS on
+placement parasitics, and after the ECO stage the routed clock spread them
+from 483.6 to 632.0 ps. The clock Vt trim that follows the ECO stage swapped
+880 shared clock buffers and brought them to 499.5 to 590.6 ps. The registers
+of both levels together still spread over 99.0 ps at SS, against the
+specification's 50 ps. T13 gives no mean arrival at the top's registers, so
+the insertion delay in the table is still T10's.
 
 Port timing budgets
 -------------------
@@ -309,23 +326,19 @@ uncertainty. A minimum delay of zero means that a neighbour clocked at the
 reference register's arrival may change its output right after its clock
 edge.
 
-Port paths miss their budgets in three places in T10's sign-off. Hold from
-``s_axis_tdata`` to the stream input's skid register is -14.6 ps at SS, -17.2
+Port paths missed their budgets in three places in T10's sign-off. Hold from
+``s_axis_tdata`` to the stream input's skid register was -14.6 ps at SS, -17.2
 ps at TT and -18.9 ps at FF. Setup from ``m_axis_tready`` to the output FIFO's
-registers is -43.9 ps at SS (116 endpoints), and setup from the core reset's
-hold register to ``m_axis_tvalid`` is -6.4 ps at SS. T11's routed top, before
-its ECO stage, reads hold -31.6 ps (SS) and -24.9 ps (FF) on the same
-``s_axis_tdata`` paths, and the ECO stage's own estimate left setup at -23.0
-ps on the output FIFO's ``m_axis_tdata`` registers, and T12's final stage
--35.6 ps there. From the RTL after T12 the output FIFO has two output
-registers that take turns at the port: ``m_axis_tready`` reaches only the
-turn, the shown register's valid flag and the drain's credit counter, and
-the stream outputs leave the shown register through a two-input select. No
-routed top has been timed with this change yet. Until a sign-off of the
-top shows these paths met, the neighbours should allow for them. The path from
-the front end needs about 32 ps of delay beyond the zero minimum,
-``m_axis_tready`` should arrive within about 366 ps rather than 410 ps, and
-``m_axis_tvalid`` leaves up to 6.4 ps later than its budget assumes.
+registers was -43.9 ps at SS (116 endpoints), and setup from the core reset's
+hold register to ``m_axis_tvalid`` -6.4 ps at SS. From the RTL of T13 the
+output FIFO has two output registers that take turns at the port:
+``m_axis_tready`` reaches only the turn, the shown register's valid flag and
+the drain's credit counter, and the stream outputs leave the shown register
+through a two-input select. This removed T12's worst path (-35.6 ps from
+``m_axis_tready``) at its cause. T13's sign-off meets hold at SS, TT and FF,
+the ``s_axis_tdata`` paths included, so the front end needs no delay beyond
+the zero minimum. Its worst setup path lies inside the block (see Open
+items), and every output check passes, ``m_axis_tvalid``'s among them.
 
 Resets
 ------
@@ -382,9 +395,9 @@ synchronizers and the handshake, and must be held at 0 in function. The
 testbench applies a core reset alone in program and stream traffic, a ring
 reset alone in a running program, a short core reset, and a core reset inside
 a ring reset, and offers a stream beat in the first cycle after a core reset.
-It passes on the RTL in the function checks (F1) and in T10's sign-off, where
+It passes on the RTL in the function checks (F1) and in T13's sign-off, where
 the gate-level simulation of the final netlist passes too, and the four-state
-reset simulation finds no control output unknown after reset (T10).
+reset simulation finds no control output unknown after reset (T13).
 
 Supply and bumps
 ----------------
@@ -472,44 +485,50 @@ of the hand-off lists every bump by name, net and centre.
    * - peak power, one slice
      -
      - 21.3 mW, of which SRAMs 12.5 mW
-     - S12
+     - S12, S13
    * - peak power, the top's own logic and macros
      -
      - 35.2 mW, the block's figure less four slices
      - T10
    * - peak power of the block
      -
-     - 120.3 mW at TT, 172 mA on each rail
-     - T10
+     - about 121 mW at TT (T13), 120.3 mW and 172 mA on each rail (T10)
+     - T13, T10
    * - static drop at peak, slice
      - 0.4% (2.8 mV)
      - 0.386% (2.70 mV)
-     - S12
+     - S12, S13
    * - static drop at peak, top, T10's grid
      - 2.0% (14.0 mV)
      - 2.885% on VDD (20.2 mV), 2.689% on VSS (18.8 mV)
      - T10
    * - static drop at peak, top, the grid as built
      - 2.0% (14.0 mV)
-     - 1.033% on VDD, 1.022% on VSS, an own estimate on T10's cells
-     - T11
+     - 1.037% on VDD (7.26 mV), 1.023% on VSS (7.16 mV)
+     - T13
    * - drop per rail at 1.25 times peak, both levels
      - 3% (21 mV)
-     - not measured
-     -
+     - 1.704% on VDD at ``u_slice1``, 1.595% on VSS at ``u_slice2``; the
+       top alone 1.296% and 1.279%
+     - T13, S13
 
 Peak power is that of the testbench's peak workload: back-to-back complex
 products on full-scale random data with both stream ports busy. Sign-off
 reads it at TT and counts each slice at the 21.3 mW of its own run, so the
-four slices' 85.2 mW rest on one slice's activity and are an estimate. The
-block's 120.3 mW is 172 mA on each rail at 0.7 V, and 215 mA at 1.25 times
-peak, which is 10.7 mA for each of a rail's 20 bumps on average. T10's drop
-was worst at the slices' supply pins, in a mesh with pairs every 25 um. The
-grid as built was estimated with OpenROAD's PSM, with the sign-off's
-resistances and instance powers on T10's cells, but has no sign-off figure,
-and the drop at 1.25 times peak, which reads both levels' sign-off reports,
-has not been measured. SRAM power rests on estimates at one access per cycle
-(see the specification, section Power grid).
+four slices' 85.2 mW rest on one slice's activity and are an estimate. T10's
+120.3 mW is 172 mA on each rail at 0.7 V, and 215 mA at 1.25 times peak,
+which is 10.7 mA for each of a rail's 20 bumps on average. T13's sign-off
+reads about 121 mW. T10's drop was worst at the slices' supply pins, in a
+mesh with pairs every 25 um. On the grid as built, T13's sign-off reads the
+worst drop on ``VDD`` at the program memory (``u_seq/u_program/u_ram``) and
+on ``VSS`` at the lookup table (``u_lookup/u_table/u_ram``). The estimate
+made earlier with OpenROAD's PSM, with the sign-off's resistances and
+instance powers on T10's cells (1.033% and 1.022%), agrees with it. The drop
+at 1.25 times peak (``make ir_report``) adds, for each slice instance, the
+top's worst drop at the instance to the slice's own worst drop, and scales
+the sum by 1.25. It passes on every rail and instance. SRAM power rests on
+estimates at one access per cycle (see the specification, section Power
+grid).
 
 Scan
 ----
@@ -529,36 +548,31 @@ no chain mixes clocks or ends on a synchronizer's first stage.
      - slice ``s``, chain 0, west half
      - ``clk``
      - 857, ``scan_out`` inverted
-     - S11
+     - S11, T13
    * - ``2s+1``
      - slice ``s``, chain 1, east half
      - ``clk``
      - 858, ``scan_out`` true
-     - S11
-   * - 8, 10, 12
+     - S11, T13
+   * - 8 to 12
      - the top's core flops
      - ``clk``
      - 894 each, ``scan_out`` true
-     - T11
-   * - 9, 11
-     - the top's core flops
-     - ``clk``
-     - 893 each, ``scan_out`` inverted
-     - T11
+     - T13
    * - 13
      - the top's ``ring_clk`` flops
      - ``ring_clk``
      - 603, ``scan_out`` inverted
-     - T11
+     - T13
 
 Every scan flop shifts out inverted, so a chain of odd length presents the
 inverse of its input at ``scan_out``. The longest chain has 894 flops, so a
 load takes 894 shift cycles, 8.94 us at 100 MHz. ``scan_en`` reaches every
 scan flop and clock gate, 1,715 flops and 13 gates in each slice (S11) and
 5,071 flops and 69 gates in the top (T11), through buffer trees. The top's
-chains are those of T11, built from the current RTL. T10, whose netlist the
-shift simulation ran on, had 5,108 flops in chains of 900 and 901 flops and a
-``ring_clk`` chain of 606 flops with ``scan_out`` true.
+chains are those of T13, built from the current RTL, whose final netlists the
+shift simulation ran on. T11 and T12 had two of the five core chains at 893
+flops.
 
 Shift is timed in mode ``shift`` at 100 MHz on both clocks:
 
@@ -581,26 +595,23 @@ function ``test_mode`` and ``scan_en`` must be 0.
      - Result
      - Run
    * - shift simulation of the final netlists, every chain
-     - passes, all 14 chains, 4,547 edges, ``clk`` and ``ring_clk`` in phase
-     - T10
+     - passes, all 14 chains, 4,512 edges, ``clk`` and ``ring_clk`` in phase
+     - T13
    * - shift setup at SS, the top's sign-off
-     - +4.26 ns
+     - +4.26 ns, not recorded in T13
      - T10
    * - shift hold, the top's sign-off
-     - -14.6 ps (SS), -18.9 ps (FF), open, on the ``s_axis_tdata`` paths
-     - T10
+     - met at SS, TT and FF
+     - T13
    * - shift hold, flat timing of both levels
-     - -25.0 ps (SS), -11.7 ps (FF), open
-     - T10
+     - -4.4 ps (SS), open, and -0.2 ps at FF
+     - T13
    * - unconstrained endpoints in ``shift``, flat timing
      - none
-     - T10
+     - T13
    * - slice, ``shift`` mode at sign-off
      - passes, setup +1.85 ns, hold +0.9 ps (FF)
-     - S12
-
-The shift simulation has not run on T11's chains, which have no final
-netlist yet.
+     - S12, S13
 
 Memory BIST
 -----------
@@ -647,20 +658,20 @@ no run record measures it. March C- covers stuck-at, transition and
 address-decoder faults and coupling faults between words. With a solid
 background it does not aim at coupling between bits of one word.
 
-BIST over all 18 macros passes on T10's final netlist with the SRAMs'
-behavioural models, and fails as it should with a stuck bit planted in a
-bank's model and in the table's. The fakeram macros have no layout in the kit,
-so BIST has not run on a memory as built.
+BIST over all 18 macros passes on T13's final netlist with the SRAMs'
+behavioural models, started by pin and by ring command. It fails as it should
+with a stuck bit planted in a bank's model and in the table's (T10). The
+fakeram macros have no layout in the kit, so BIST has not run on a memory as
+built.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels and the bump map. The slice's
-come from S11, whose database S12 signed off on the current RTL. The top's
-come from T10, whose final database is that of its routing stage, since its
-ECO stage stopped in the router. No views exist yet of the top as built now,
-with T11's grid. The top's views are written with the slices as their own
-views.
+come from S13, which rebuilt S11's database from an empty build with the same
+figures. The top's come from T13's final database, after its ECO stage and
+the clock Vt trim, which is the database that was signed off. The top's views are written
+with the slices as their own views.
 
 .. list-table::
    :header-rows: 1
@@ -711,9 +722,10 @@ views.
      - bump, net and centre in um from the die's south-west corner
    * - IR report at 1.25 times peak
      -
-     - not available
+     - ``ir_report.txt``
      -
-     - waits on a sign-off of the top with the grid as built
+     - drop per rail for each slice instance and the top, at peak and at 1.25
+       times peak, with the worst place of each (T13)
 
 The Liberty views are written on the extracted routes, with propagated clocks
 and without a driving cell on the ports, since the timing model would
@@ -724,22 +736,23 @@ view run from 241.5 ps (earliest, rising) to 602.4 ps (latest, falling),
 wider than its registers' 478.2 to 595.1 ps, so the chip's clock tree should
 be balanced on the mean arrival given under Clocks. The top's sign-off times
 the slices by their views, and flat timing of both netlists finds worse paths
-across the boundary. In T10 it reads setup -113.2 ps at SS against the
-sign-off's -93.1 ps, into the slices from top registers that are clocked
-later than the slice registers that they feed (547.6 against 515.2 ps on the
-worst path).
+across the boundary. In T13 it reads setup -72.3 ps at SS against the
+sign-off's -24.2 ps, worst on the stream input's write data
+(``u_stream/u_stream_in/issued_entry``) into ``u_slice3``, which crosses the
+die to the east slice.
 
 The top's views were read back in a wrapper by OpenSTA and OpenROAD with
 ``make view_readback``, and each port's worst slack was compared with that of
-the final netlist and its parasitics. On T10's views the check fails at SS,
-TT and FF, for two reasons. The views, written by ``write_timing_model``,
-carry no OCV derate and keep only the longest path in a clock-to-output arc,
-so input checks and the hold of ``m_axis_tvalid`` read optimistic. The port
-delays, which the block's own constraints count from the reference register,
-count from the clock port at the boundary, so the clock-path credit that an
-output path shares with that register is lost and other output paths read
-pessimistic. The differences below are the view's slack less the netlist's,
-so a positive figure is optimistic (T10).
+the final netlist and its parasitics. It has not been run on T13's views. On
+T10's views the check fails at SS, TT and FF, for two reasons. The views,
+written by ``write_timing_model``, carry no OCV derate and keep only the
+longest path in a clock-to-output arc, so input checks and the hold of
+``m_axis_tvalid`` read optimistic. The port delays, which the block's own
+constraints count from the reference register, count from the clock port at
+the boundary, so the clock-path credit that an output path shares with that
+register is lost and other output paths read pessimistic. The differences
+below are the view's slack less the netlist's, so a positive figure is
+optimistic (T10).
 
 .. list-table::
    :header-rows: 1
@@ -783,45 +796,36 @@ run.
    * - Item
      - Figure
      - Bearing on integration
-   * - final database and sign-off of the top as built
-     - T11's ECO stage repaired on the extracted wires, but its router
-       stopped twice on DRT-1231 and its last run did not finish, so T11 has
-       no final database, views or sign-off
-     - the views and sign-off figures are T10's
-   * - setup and hold
-     - Setup -93.1 ps at SS on 292 of 12,045 endpoints, worst on the
-       program memory's march data, and at the ports -43.9 ps from
-       ``m_axis_tready`` and -6.4 ps to ``m_axis_tvalid``. Hold -14.6, -17.2
-       and -18.9 ps at SS, TT and FF from ``s_axis_tdata`` (T10). T11, routed
-       and before its ECO stage, reads setup -43.4 ps and hold -31.6 ps (SS)
-       and -24.9 ps (FF), and its ECO stage's own estimate -23.0 ps of setup
-     - the stream input's hold and ``m_axis_tready``'s setup rest on the
-       neighbours until closed (see Port timing budgets)
-   * - clock spread and slew
-     - 116.9 ps at SS over the registers of both levels, against 50 ps, and
-       clock slew 84.2 ps at TT against 60 ps on one register (T10)
-     - the insertion delay and spread of the top as built are not measured
+   * - setup
+     - -24.2 ps at SS on 26 of 11,979 endpoints, worst from
+       ``u_slice0/red_re[2]`` to ``u_reduce/tree_re[11]``. Setup at TT and
+       FF and hold at SS, TT and FF are met (T13)
+     - the worst path is inside the block; every port check passes
    * - electrical
-     - slew up to 560 ps at SS against 320 ps on 181 pins, and 48.3 fF
-       against 46.08 fF on four pins in ``u_rdxbar`` (T10)
-     - none at the pins
+     - slew over 320 ps on six pins, worst 345.0 ps on
+       ``u_reduce/_2066_/A``, 51.78 fF against 46.08 fF on
+       ``u_rdxbar/g_lane[6].u_x/_156_/Y``, and ``scan_in[8]`` wired to a
+       flop's scan input with no port buffer (T13). The scan stage adds the
+       port buffer from a change after T13, which has not been built yet
+     - ``scan_in[8]`` presents a flop's scan input to the tester, with no
+       port buffer
+   * - clock spread
+     - 99.0 ps at SS over the registers of both levels, against 50 ps (T13).
+       Three attempts have been made: the tree stage's leaf trim (T10), a
+       trim in the ECO stage on T10's wires, and the clock Vt trim (T12, T13)
+     - the insertion delay is T10's mean (see Clocks)
    * - flat timing
-     - setup -113.2 ps (``func``, SS), and hold -25.0 ps (SS) and -11.7 ps
-       (FF) in ``func`` and ``shift`` (T10)
+     - setup -72.3 ps (``func``, SS), and hold -4.4 ps (SS) in ``func`` and
+       ``shift`` and -0.2 ps (FF) (T13)
      - the top's sign-off and its Liberty view do not show these paths
-   * - IR drop
-     - 2.885% (VDD) and 2.689% (VSS) at peak against 2.0% on T10's grid,
-       and 1.033% and 1.022% estimated for the grid as built (T11)
-     - the drop at 1.25 times peak is not known
-   * - RTL match
-     - 30 of 5,090 registers' next states differ from the RTL (T10). Their
-       cause is removed in the RTL that T11 is built from, whose synthesized
-       netlist passes the check
-     - none known
    * - hand-off views
-     - ``make view_readback`` fails on T10's views at SS, TT and FF (see
-       Hand-off views)
+     - ``make view_readback`` fails on T10's views at SS, TT and FF and has
+       not been run on T13's (see Hand-off views)
      - port timing read from the views needs the corrections given there
+   * - sign-off and release
+     - a clean ``make signoff`` of both levels in one session has not been
+       run, and release 1.0 is open
+     - the views and sign-off figures are T13's
 
 The slice's ECO stage swaps cells for faster ones of the same outline only,
 and found nothing to swap in S11.

@@ -44,8 +44,8 @@ only be lowered to 1, and only if synthesis of the slice exceeds 40,000 cells.
 
 The plan first estimated about 27,000 cells for the slice and 18,000 for the
 top. Synthesis with two lanes gave 20,142 cells for the slice (runs S9 to
-S11) and 27,432 for the top (run T10), and 27,150 for the top on the current
-RTL (run T11), because the top's storage is larger than
+S11) and 27,432 for the top (run T10), and 27,150 for the top on the RTL of
+run T11, because the top's storage is larger than
 estimated (the output FIFO, the skid buffers, the ring's staging rows and the
 trip pipeline's flops) and the lanes are smaller. The planned sizes are
 therefore about 20,000 cells for the slice and 27,000 for the top, as
@@ -75,27 +75,28 @@ are the 18 macros.
      - 20,142
      - 22,722
      - 90,888
-     - S11
+     - S11, S13
    * - top
      - 1
-     - 27,432
-     - 36,465
-     - 36,465
-     - T10
+     - 27,571
+     - 37,772
+     - 37,772
+     - T13
    * - block
      -
      - 108,000 in all
      -
-     - 127,353
-     - S11, T10
+     - 128,660
+     - S13, T13
 
-The block holds 127,353 placed standard cells, against about 126,000 planned.
+The block holds 128,660 placed standard cells (T13), against about 126,000
+planned.
 The slice's 22,722 include 1,686 hold buffers, 241 clock buffers and 181
-dummy loads of its tree (S11). The top's 36,465 include 2,905 hold buffers
-from the clock-tree stage, 1,857 cells from the repair on global routes and
-1,782 clock buffers, 942 of which are the leaf trim's delay buffers (T10).
-The current RTL synthesizes to 27,150 cells at the top (T11), whose placed
-count waits on its final database.
+dummy loads of its tree (S11). The top's 37,772 include 2,952 hold buffers
+and 1,129 leaf trim buffers from the clock-tree stage, 2,602 cells from the
+repair on global routes (among them 1,913 hold, 564 slew and 123 setup
+buffers), and 255 hold and 3 slew buffers from the ECO stage (T13). The RTL
+of T13 synthesizes to 27,571 cells at the top.
 
 The slice has 371 taps and 1,066 endcaps, and takes 143,117 fill cells after
 routing (S11). The top has 3,350 taps and 5,890 endcaps, 9,738 decap and fill
@@ -774,9 +775,10 @@ estimates. The ``strm_`` inputs were first given 80%, which left the slice 182
 ps at SS for the pin, the hold buffers that the fast corner needs with a
 minimum input delay of zero, and the register, and the first routed slice
 (S8) missed setup there by 20.5 ps. With 75% the slice passed sign-off in S9,
-and again in S11 and S12, with a port skew of 24.0 ps. Sign-off times the top
-against the slice's Liberty view and does not compare the budgets of the two
-levels, which the flat timing of both levels does (see Clock trees).
+and again in S11, S12 and S13, with a port skew of 24.0 ps (S12). Sign-off
+times the top against the slice's Liberty view and does not compare the
+budgets of the two levels, which the flat timing of both levels does (see
+Clock trees).
 
 Clock trees
 ~~~~~~~~~~~
@@ -805,7 +807,7 @@ register arrival at SS and puts delay buffers ahead of the drivers that lie
 early of a target, the arrival below which 98% of the registers lie in the
 first round, which later rounds keep. A leaf driven by a clock gate is delayed
 ahead of the gate.
-The trim added 942 buffers in T10 and 1,396 in T11.
+The trim added 942 buffers in T10, 1,396 in T11 and 1,129 in T13.
 
 Repair keeps 30 ps of setup margin after the tree, since the slice lost 28 ps
 from the tree to extracted wires, and 15 ps at global route. Hold is repaired
@@ -818,6 +820,12 @@ and repairs on the extracted wires. A trim of the routed clock in the ECO
 stage was tried on T10's routed database and left out, because every net that
 it touched lost its extracted parasitics, and the repairs after it ended at
 -47.1 ps of setup with 2,507 hold buffers (see the run record of T11).
+Instead, a clock Vt trim after the ECO stage turns shared clock buffers whose
+registers all arrive early to RVT and those whose registers all arrive late
+to SLVT, and keeps a swap only if setup, hold and clock slew do not worsen.
+No wire changes, so the extracted parasitics stay valid. In T13 it swapped
+880 buffers and moved the top's registers from 483.6 to 632.0 ps to 499.5 to
+590.6 ps at SS, with setup -24.3 to -24.2 ps in its own timing.
 
 The trees as built measure as follows. The tree stage's figures are on
 placement parasitics and sign-off's on the extracted wires.
@@ -848,11 +856,12 @@ placement parasitics and sign-off's on the extracted wires.
    * - slice, clock tree path arcs of its Liberty views
      - 199.2 to 251.9 ps, mean 225.6 ps
      - 118.2 to 163.6 ps, mean 140.9 ps
-     - S11's views, read in T10 and T11
+     - S11's views, read in T10 and T11, and S13's in T13
    * - top, register arrival, tree stage
-     - 432.5 to 461.4 ps (T10), 455.0 to 488.9 ps (T11)
+     - 432.5 to 461.4 ps (T10), 455.0 to 488.9 ps (T11), 421.2 to 440.9 ps
+       (T13)
      - 239.1 to 261.3 ps (T10), 253.8 to 285.1 ps (T11)
-     - T10, T11
+     - T10, T11, T13
    * - top, arrival at the slices' clock pins, tree stage
      - 205.3 to 205.8 ps (T10), 217.8 to 218.3 ps (T11)
      - 122.7 to 123.2 ps (T10), 129.3 to 129.8 ps (T11)
@@ -861,18 +870,32 @@ placement parasitics and sign-off's on the extracted wires.
      - 10.4 ps early (T10), 22.0 ps early (T11)
      - 13.6 ps late (T10), 5.5 ps late (T11)
      - T10, T11
-   * - top, register arrival at sign-off
-     - 478.2 to 595.1 ps, mean 520.9 ps
-     - 265.8 to 359.8 ps, mean 302.6 ps
-     - T10
-   * - top, clock skew, port skew against 45.45 ps, clock slew (sign-off)
-     - 116.9 ps, 34.8 ps, 84.2 ps at TT on one register clock pin
-     - port skew 29.2 ps
-     - T10
+   * - top, register arrival on the extracted wires
+     - 499.5 to 590.6 ps (T13), 478.2 to 595.1 ps and mean 520.9 ps (T10)
+     - 283.4 to 374.5 ps (T13), 265.8 to 359.8 ps and mean 302.6 ps (T10)
+     - T13, T10
+   * - top, clock skew, port skew against 45.45 ps, clock slew
+     - 91.1 ps, port skew 30.6 ps, clock slew 42.3 ps at TT (T13);
+       116.9 ps, 34.8 ps and 84.2 ps at TT on one register clock pin (T10)
+     - port skew 25.8 ps (T13), 29.2 ps (T10)
+     - T13, T10
    * - slices' registers, flat timing of both levels
-     - 479.5 to 544.9 ps
+     - means 528.5, 515.1, 511.8 and 508.4 ps, each slice within 40.3 ps
      - not recorded
-     - T10
+     - T13
+   * - every register of both levels, flat timing
+     - 491.6 to 590.6 ps (99.0 ps)
+     - 311.0 to 374.5 ps
+     - T13
+   * - slices' clock insertion, and against the top's registers
+     - 507.4 to 527.1 ps (the top's 281.8 to 301.6 ps and the slice's
+       225.6 ps), -3.1 to -22.8 ps
+     - not recorded
+     - T13
+   * - top, ``ring_clk`` register arrival, tree stage
+     - 290.8 to 305.5 ps
+     - not recorded
+     - T13
    * - top, ``ring_clk`` register arrival at sign-off
      - 264.0 to 301.8 ps, mean 279.7 ps
      - 139.2 to 165.9 ps, mean 150.1 ps
@@ -887,18 +910,17 @@ the 34.4 ps between the two that driver accounts for is not yet measured.
 
 The window of 45 ps is met for each slice's mean in the tree stage of T10 and
 T11, and on the extracted wires ``check_targets`` finds each slice's
-insertion within it (T10). It is not met between single registers. The
-routed clock spreads the top's registers over 116.9 ps at SS, against 28.8 ps
-in T10's tree stage, and the registers of both levels over the same 116.9 ps,
-against the 50 ps that the specification allows. Flat timing of both levels
-(T10) reads setup -113.2 ps at SS into ``u_slice3``'s ``strm_wdata`` inputs
-from the stream input's ``issued_entry`` register, clocked at 547.6 ps against
-515.2 ps at the capturing slice register, and -75.4 ps into ``u_slice2``'s
-operand registers from the read crossbar's select registers, clocked at 581.7
-ps against 511.9 ps. The top's sign-off, which times the slices by their
-views, reads -93.1 ps. No clock figure of T11 exists beyond its tree stage.
-The ``ring_clk`` tree meets its port skew with 22.1 ps at SS against 500 ps
-(T10).
+insertion within it (T10, T13). It is not met between single registers. In
+T13, after the clock Vt trim, the routed clock puts the top's registers at
+499.5 to 590.6 ps at SS, against 421.2 to 440.9 ps in its tree stage, and
+spreads the registers of both levels over 99.0 ps, against the 50 ps that the
+specification allows. Flat timing of both levels (T13) reads setup -72.3 ps
+at SS into ``u_slice3``'s ``strm_wdata1`` inputs from the stream input's
+``issued_entry`` register, the stream input's write data crossing the die to
+the east slice, -41.3 ps into ``u_slice2``, and -30.5 ps from ``u_slice0``'s
+reduction output into ``u_reduce``. The top's sign-off, which times the
+slices by their views, reads -24.2 ps. The ``ring_clk`` tree meets its port
+skew with 22.1 ps at SS against 500 ps (T10), and T13's sign-off passes it.
 
 Resets
 ~~~~~~
@@ -1007,21 +1029,22 @@ All 658 signal pins lie on the south edge on M5, on every second track
    * - die
      - 1:2
      - 73.01 x 146.07 um (1:2.001), 10,664 um2
-     - S11
+     - S11, S13
    * - core
      -
      - 70.85 x 143.91 um, 10,195.7 um2
-     - S11
+     - S11, S13
    * - utilization, cells, taps and macros
      - 54%
      - 54.8%
-     - S11
+     - S11, S13
    * - cell area without macros
      -
      - 2,731.58 um2
-     - S11
+     - S11, S13
 
-The database of S11 is the one that S12 signed off on the current RTL.
+The database of S11 is the one that S12 signed off on the current RTL, and
+S13 rebuilt it from an empty build to the same figures.
 
 Top
 ~~~
@@ -1051,7 +1074,8 @@ overflow, with the strip's
 centre near full capacity and the rest at about half. A lower strip would
 overflow there, and a higher one would change the die, which the ratio and
 the slice row fix. The global route still needs extra iterations to reach
-zero overflow, 17 of its 50 in T10 and 14 in T11, so the margin is thin.
+zero overflow, 17 of its 50 in T10, 14 in T11 and 12 in T13, so the margin
+is thin.
 
 The west end holds the stream input and the lookup table, next to the strip,
 and the east end holds the stream output, the program memory and the
@@ -1076,33 +1100,36 @@ every free site in the channels' rows takes a decap or filler cell.
    * - die
      - 2.5:1
      - 516.40 x 206.55 um (2.500:1), 106,663 um2
-     - T10
+     - T13
    * - core
      -
      - 512.08 x 202.23 um, 103,558 um2
-     - T10
+     - T13
    * - utilization, cells, taps and macros
      -
-     - 50.2%
-     - T10
+     - 50.3%
+     - T13
    * - channels
      - at most 12 um
      - 11.66 um
-     - T10
+     - T13
    * - strip height, in the core
      - 56 um
      - 56.16 um
      - derived from the die
    * - cell area without macros
      -
-     - 4,813.40 um2
-     - T10
+     - 4,961.27 um2
+     - T13
    * - signal pins on their edges
      - all
      - 369 of 369
-     - T10
+     - T13
 
-T11 keeps this floorplan, with the same die, slice row and macro places.
+T11 keeps this floorplan, with the same die, slice row and macro places, and
+T13's sign-off and ``check_targets`` find the same die, core, channels and
+pin sides. T13's cell area is 148 um2 above T10's, with 1,307 more placed
+cells (37,772 against 36,465).
 
 The pins of the top and their places are given in the integration notes.
 
@@ -1149,7 +1176,8 @@ The top's M8 and M9 pairs stood 25 um apart up to T10, whose drop at peak was
 centre line, where the sign-off's solver draws a hardened block's current,
 and the nearest M7 strap. The denser mesh and the M7 pair over each slice's
 centre took an estimate of T10's drop, from the sign-off's own resistances
-and instance powers, to 1.033% (VDD) and 1.022% (VSS).
+and instance powers, to 1.033% (VDD) and 1.022% (VSS), and T13's sign-off
+reads 1.037% and 1.023% on the grid as built.
 The vias above M6 use a cut pitch of 0.08 um (0.114 um between M8 and M9),
 because the default arrays break the deck's cut spacing.
 
@@ -1185,34 +1213,37 @@ estimates added.
    * - slice, power in the peak window
      -
      - 21.3 mW, of which SRAMs 12.5 mW
-     - S12
+     - S12, S13
    * - slice, static drop at peak power
      - 0.4% (2.8 mV)
      - 0.386% (2.70 mV)
-     - S12
+     - S12, S13
    * - top, power in the peak window
      -
-     - 120.3 mW at TT, the slices included
-     - T10
+     - about 121 mW at TT, the slices included
+     - T13
    * - top, static drop at peak power, T10's grid
      - 2.0% (14.0 mV)
      - 2.885% on VDD (20.2 mV), 2.689% on VSS
      - T10
    * - top, static drop at peak power, the grid as built
      - 2.0% (14.0 mV)
-     - 1.033% on VDD, 1.022% on VSS, an own estimate on T10's cells
-     - T11
+     - 1.037% on VDD (7.26 mV), 1.023% on VSS (7.16 mV)
+     - T13
    * - both levels, drop per rail at 1.25 times peak
      - 3% (21 mV)
-     - not measured
-     -
+     - 1.704% on VDD (``u_slice1``), 1.595% on VSS (``u_slice2``)
+     - T13, S13
 
-Before the east pair, S8 dropped 0.498% on VDD and 0.552% on VSS. The top's
-drop at peak has a sign-off figure only on T10's grid. On the grid as built,
-the estimate and the slice's 0.386% give 1.42% at peak and 1.77% at 1.25
-times peak on VDD, if the worst drops of the two levels add, against 2.4% and
-3%. The report at 1.25 times peak power reads both levels' sign-off reports
-and waits on the top's sign-off with this grid.
+Before the east pair, S8 dropped 0.498% on VDD and 0.552% on VSS. On the
+grid as built, T13's sign-off puts the top's worst drop on VDD at the program
+memory (``u_seq/u_program/u_ram``) and on VSS at the lookup table
+(``u_lookup/u_table/u_ram``). The earlier estimate and the slice's 0.386%
+give 1.42% at peak and 1.77% at 1.25 times peak on VDD, if the worst drops of
+the two levels add, against 2.4% and 3%. The report at 1.25 times peak adds,
+for each slice instance, the top's drop at the instance to the slice's own
+worst drop: on T13 the worst is 1.363% at peak and 1.704% at 1.25 times peak
+on VDD at ``u_slice1``, and 1.595% on VSS at ``u_slice2``.
 
 Routing layers and cells
 ------------------------
@@ -1222,7 +1253,9 @@ M9 carry power only. SLVT cells are at most 35% of each level's cells.
 
 The flow routes signals from M2 up. The slice routed on M2 to M6 (S11) and
 the top on M2 to M7 with its clock on M5 to M7 (T10, T11), each with no
-router violations. In the top's global route M2 gives up 35% of its capacity
-and M3 to M7 25%, because M2 carries the strip's pin access and held most of
-the violations of the top's first router pass (T4). SLVT cells are 7.6% of the
-top's cells (T10) and 7.8% of the slice's (S11).
+router violations. T13 routed the top's signals on M2 to M7 with no net
+above its layers and no violation after its ECO stage. In the top's global
+route M2 gives up 35% of its capacity and M3 to M7 25%, because M2 carries
+the strip's pin access and held most of the violations of the top's first
+router pass (T4). SLVT cells are 8.6% of the top's cells (T13) and 7.8% of
+the slice's (S11, S13).

@@ -285,6 +285,28 @@ decided something are linked in the last column.
      - 0
      - not read
      - :doc:`top_t12`
+   * - S13
+     - ``vpu_slice``
+     - 63bfbeb, empty build on a new machine
+     - sign-off: PASS, 29 checks
+     - +21.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,732
+     - :doc:`top_t13`
+   * - T13
+     - ``vpu``
+     - RTL of 48731cc, flow of e12a8c3, empty build
+     - routed, ECO, clock Vt trim, final, sign-off (open: slack, electrical; record)
+     - -24.2
+     - -317.4
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 4,961
+     - :doc:`top_t13`
    * - F1
      - both
      - 961cfb3

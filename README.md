@@ -11,7 +11,7 @@ loads the program and the lookup table. It is built in ASAP7 at 1.1 GHz as the
 top `vpu`, which holds four identical hardened slices `vpu_slice` and 18 SRAM
 macros in all.
 
-![the routed top of run T10 with the four slices' own layout](runs/img/vpu_layout.png)
+![the final top of run T13 with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -19,101 +19,97 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-The slice `vpu_slice` is signed off. The top `vpu` is **not signed off**:
-its last sign-off (T10) left the misses that stand in `signoff/pending`, and
-the run that addresses them, T11, did not finish its ECO stage in this
-pass. So the design as a whole is **not signed off**, and release
-1.0 has not been made.
+The slice `vpu_slice` is signed off. The top `vpu` is **not signed off**, so
+the design as a whole is **not signed off**, and release 1.0 has not been
+made. Both levels were built again from an empty build on a new machine in
+runs S13 and T13 (`runs/top_t13.rst`), at the RTL of commit 48731cc.
 
-- Slice: `signoff run signoff/vpu_slice.toml` on the current RTL (run S12,
-  commit 3ed3228, on the slice database of S11, whose RTL is unchanged):
-  `SIGNOFF PASS vpu_slice: 29 passed`, setup +21.8 ps, hold +0.9 ps at FF,
-  drop 0.386%.
-- Top, run T11 (`runs/top_t11.rst`), the first top built from the RTL of
-  commit 6fc1e1f, with the new grid (an M7 pair on each slice's centre, M8
-  and M9 pairs every 6.25 um), the constraints read again on the global
-  routes, and the ECO stage's new repairs. Routed with no router violation:
-  setup -43.4 ps and hold -31.6 ps (SS) and -24.9 ps (FF) on the extracted
-  wires (T10 at sign-off: -93.1, -14.6 and -18.9 ps). The ECO
-  stage's repair reached setup -23.0 ps in its own estimate, with 496 hold
-  buffers and 69 drivers sized up for slew. Its router stopped twice on
-  DRT-1231, each time in its third iteration on the scan input of a scan
-  flop; the stage routed the named nets again, but each new router run
-  starts with a full sweep, and the last had not ended when this pass
-  stopped. So T11 has no final database and no sign-off figures.
-- Grid: an own estimate with OpenROAD's PSM on T10's cells, which gives the
-  sign-off's 2.885% on T10's grid, puts the new grid at 1.033% (VDD) and
-  1.022% (VSS) at peak, against 2.0%.
-- Top, run T10 (`runs/top_closure.rst`), RTL of commit 822a2d9, the last
-  sign-off of the top: `SIGNOFF FAIL vpu (not signed off): 21 passed;
-  failed: crossings, power, levels; open: rtl, ir, slack, clocks,
-  electrical`, on the routing stage's database because its ECO stopped.
-  DRC and LVS pass.
-- Own checks on T10: both scan shift simulations and BIST over all 18 macros
-  pass on the final netlists, and `reset_x` passes. `check_targets` passes
-  every target but the clock spread over the registers of both levels
-  (116.9 ps at SS against 50 ps). Flat timing reads setup -113.2 ps and hold
-  -25.0 ps at SS, -11.7 ps at FF.
-- Function: the bench, coverage, mutants and gate-level simulation pass at
-  both levels. A new bench case catches the skid buffer's `out_valid`
-  mutant, so the top's mutants check, run alone on the current bench, keeps
-  20 of 20 control mutants (86.7% of all).
-- CI: `make ci` from a clean clone at commit 0eaca95, with an empty HOME,
+- Slice, run S13: `make signoff_slice` from an empty build (flow 24 minutes,
+  sign-off 11 minutes): `SIGNOFF PASS vpu_slice: 29 passed`, setup +21.8 ps,
+  hold +0.9 ps, drop 0.386%, the same figures as S11 and S12.
+- Top, run T13: routing stage, ECO stage, clock Vt trim and final stage, then
+  `signoff run signoff/vpu.toml -j 8`: `SIGNOFF FAIL vpu (not signed off):
+  27 passed; failed: record; open: slack, electrical`. The record check
+  fails because four figures moved from those recorded at T10 (setup, hold,
+  cell area and excepted endpoints), which a run with `--record` writes
+  anew. Every other check passes but `slack` (setup -24.2 ps at SS on 26 of 11,979 endpoints, `u_slice0`'s
+  reduction outputs into `u_reduce`; hold met at every corner) and
+  `electrical` (6 pins over the slew limit, up to 345 ps against 320 ps; one
+  pin at 51.8 fF against 46.08 fF; `scan_in[8]` without a port buffer). The
+  drop at peak passes for the first time: 1.037% (VDD) and 1.023% (VSS)
+  against 2.0%. The rtl, clocks, crossings, power, DRC, LVS and levels checks
+  pass.
+- Own checks on T13's final netlists: `reset_x`, both scan shift simulations
+  (14 chains, 4,512 edges) and BIST over all 18 macros pass. `flat_timing`
+  fails (setup -72.3 ps at SS, the stream input's write data across the die
+  into `u_slice3`; hold -4.4 ps at SS, -0.2 ps at FF). `check_targets` fails on
+  the clock spread only (99.0 ps over both levels at SS against 50 ps).
+  `ir_report` passes: at 1.25 times peak the worst rail is VDD at
+  `u_slice1`, 1.704% against 3%, and 1.595% on VSS at `u_slice2`.
+- T12 (`runs/top_t12.rst`) ran the ECO stage and the new clock Vt trim on
+  T11's routes; its worst path, `m_axis_tready` into the 128 output data
+  registers (-35.6 ps), led to the output FIFO's two output registers (commit
+  48731cc). Its sign-off was cut off with the machine that held it.
+- Function: the bench, coverage, mutants (86.7% of all, 100% of control at
+  the top, run F3) and gate-level simulation pass at both levels.
+- CI: `make ci` from a clean clone at commit af442e2, with an empty HOME,
   ended with exit 0.
 
-Closed since T10: the top's grid redesign (estimate above; sign-off figure
-waits on T11), the port reference of the routing stage, the register with
-84.2 ps of clock slew (moved to a near leaf in the ECO stage), the ECO
-stage's slew repair on long nets over the slices (drivers sized up), the
-survivor mutant 112, and the interface's outcomes of each reset against
-traffic.
+Closed since the last record: the top's drop at peak (the grid of T11, now
+signed off), the rtl check on a built top, the levels check, the clock check
+(clock slew and port skew), T12's `m_axis_tready` path (RTL), the ECO stage
+routed to its end, the slice rebuilt to the same figures on a new machine.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- T11's ECO stage, final stage and sign-off. The repair's estimate leaves setup at
-  -23.0 ps on the output FIFO's `m_axis_tdata` registers and on the read
-  crossbar's lanes into the slices, which `repair_timing` did not close.
-- The clock spread over both levels, 116.9 ps at SS in T10 against 50 ps.
-  A trim in the ECO stage on the extracted wires was tried on T10's routed
-  database and left out of T11 (see `runs/top_t11.rst`): it predicted the
-  top's registers within 486.2 to 594.9 ps but cost setup (-47.1 ps) and
-  2,507 hold buffers, because every net it touches loses its extracted
-  parasitics.
-- IR drop at 1.25 times peak (`ir_report`), which waits on T11's sign-off.
-- A clean `make signoff`, `signoff run --release` and release 1.0.
+- Setup -24.2 ps at SS in the top's sign-off, and -72.3 ps in the flat run
+  (the stream input's write data to the east slice crosses 400 um of die).
+- Slew and capacitance on long nets over the slices, where no buffer can be
+  placed, and `scan_in[8]`'s port buffer (the scan stage adds it from commit
+  8cccccb; no routed top has it yet).
+- The clock spread over both levels, 99.0 ps at SS against 50 ps, after three
+  attempts (the tree stage's leaf trim, a trim on extracted wires in the ECO
+  stage, and the clock Vt trim): the routed trunk differs from the tree
+  stage's placement estimate.
+- The view readback of the top's Liberty views (no OCV in the views).
+- A clean `make signoff` in one run, `signoff run --release` and release 1.0.
+  On 12 threads the top's flow took about three hours in T13 (routing stage
+  92 minutes, ECO stage 61 minutes, clock Vt trim 15 minutes, tree 8
+  minutes) and its sign-off 72 minutes on eight jobs.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
-closed with the reset (7b083ee), and the registers that the rtl check could
-not match (6fc1e1f). T11 is the first top built after the last of these.
+closed with the reset (7b083ee), the registers that the rtl check could not
+match (6fc1e1f), and the output FIFO's two output registers (48731cc).
 
-The table's figures come from S9, S10, S11 and S12 for the slice and from T10
-(RTL of commit 822a2d9) for the top, except where a row names T9 or T11.
+The table's figures come from S13 for the slice and from T13 for the top, at
+the RTL of commit 48731cc and the flow of commit e12a8c3, except where a row
+names another run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice signed off: setup +21.8 ps (SS), +64.9 (TT), +81.3 (FF); top open: -93.1 ps at SS (292 endpoints, the program memory's march data), TT and FF met; flat across both levels -113.2 ps at SS | S11, T10 |
-| hold at SS and FF, 8 ps uncertainty | slice +10.1 ps (SS), +0.9 ps (FF); top open: -14.6 ps (SS), -18.9 ps (FF), stream input's skid register from `s_axis_tdata`; flat -25.0 ps (SS), -11.7 ps (FF) | S11, T10 |
-| scan shift mode at 100 MHz | slice: setup +1.85 ns, hold +0.9 ps at FF, both chains (857 and 858 flops) shift in simulation; top: hold open on the functional mode's paths, all 14 chains (4,547 edges) shift in simulation | S11, T10 |
-| `cmul_cycles` at most 270 | 268 | F1, S9 |
-| `add8_cycles` at most 526 | 524 | F1, S9 |
-| `lookup_cycles` at most 526 | 524 | F1, S9 |
-| `sum_cycles` at most 270 | 268 | F1, S9 |
-| `max_cycles` at most 526 | 524 | F1, S9 |
-| about 126,000 placed cells over all levels | 127,353: four slices of 22,722 and the top's 36,465 (the specification's planned sizes are about 20,000 and 27,000 synthesized: 20,142 and 27,432) | S11, T10 |
-| slice 1:2 at 54% utilization, die at most 10,700 um2 | 73.01 x 146.07 um, 54.8%, 10,664 um2 | S11 |
-| top 2.5:1, die at most 107,000 um2 | 516.40 x 206.55 um, 106,663 um2 | T10 |
-| channels at most 12 um | 11.66 um | T10 |
-| register clock spread over both levels about 50 ps at SS | open: 116.9 ps on the extracted wires (28.8 ps for the top's registers in the tree stage's estimate) | T10 |
-| BIST over all 18 macros on the final netlists | passes, started by pin and by ring command | T10 |
-| SLVT at most 35% of cells | slice 7.8%; top 7.6% | S11, T10 |
-| slice M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, top on M2 to M7, each with no router violations | S11, T10 |
-| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (2.70 mV); top open: 2.885% (VDD, 20.2 mV) and 2.689% (VSS) at sign-off, at the slices' supply pins, at 120.3 mW on the workload at the signed-off periods; the new grid 1.033% and 1.022% in an own estimate on T10's cells | S12, T10, T11 |
-| IR drop 3% per rail at 1.25 times peak | open: the report was not run on T10; the top alone is over its share at peak | T10 |
-| bumps alternating VDD and VSS on a 50 um array | 40 bumps, 10 by 4 at 50 um, alternating, written by `make bump_map` | T5 |
-| coverage 90% of lines and branches | slice 100% and 100%; top 99.4% and 98.3% | S11, T10 |
-| mutants 85% of all, 70% of control | slice 86.7% and 80%; top 86.7% and 100% (the mutants check alone on the current bench, RTL of 6fc1e1f) | S11, F2 |
-| DRC and LVS | pass at both levels: no judged marker (slice 9,590 and top 103,145 in stock rules, not judged; fakeram taken as its LEF) | S11, T10 |
+| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice signed off: setup +21.8 ps (SS); top open: -24.2 ps at SS (26 endpoints, `u_slice0` into `u_reduce`), TT and FF met; flat across both levels -72.3 ps at SS | S13, T13 |
+| hold at SS and FF, 8 ps uncertainty | slice +0.9 ps (FF); top met at SS, TT and FF in its sign-off; flat -4.4 ps (SS), -0.2 ps (FF) | S13, T13 |
+| scan shift mode at 100 MHz | both levels' shift mode met in sign-off but the top's slack item above; all 14 chains (4,512 edges) shift in simulation on the final netlists | S13, T13 |
+| `cmul_cycles` at most 270 | 268 | S13, T13 |
+| `add8_cycles` at most 526 | 524 | S13, T13 |
+| `lookup_cycles` at most 526 | 524 | S13, T13 |
+| `sum_cycles` at most 270 | 268 | S13, T13 |
+| `max_cycles` at most 526 | 524 | S13, T13 |
+| about 126,000 placed cells over all levels | 128,660: four slices of 22,722 and the top's 37,772 (the specification's planned sizes are about 20,000 and 27,000 synthesized: 20,142 and 27,571) | S13, T13 |
+| slice 1:2 at 54% utilization, die at most 10,700 um2 | 73.01 x 146.07 um, 54.8%, 10,664 um2 | S13 |
+| top 2.5:1, die at most 107,000 um2 | 516.40 x 206.55 um, 106,663 um2 | T13 |
+| channels at most 12 um | 11.66 um | T13 |
+| register clock spread over both levels about 50 ps at SS | open: 99.0 ps (491.6 to 590.6 ps); the top's registers 91.1 ps, each slice's 40.3 ps | T13 |
+| BIST over all 18 macros on the final netlists | passes, started by pin and by ring command | T13 |
+| SLVT at most 35% of cells | slice 7.8%; top 8.6% | S13, T13 |
+| slice M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6, top on M2 to M7, each with no router violations | S13, T13 |
+| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (2.70 mV); top 1.037% (VDD, 7.26 mV) and 1.023% (VSS), at 121 mW on the workload at the signed-off periods | S13, T13 |
+| IR drop 3% per rail at 1.25 times peak | worst VDD 1.704% at `u_slice1` (the top's 0.977% there plus the slice's 0.386%, times 1.25), VSS 1.595% at `u_slice2`; the top alone 1.296% and 1.279% | T13 |
+| bumps alternating VDD and VSS on a 50 um array | 40 bumps, 10 by 4 at 50 um, alternating, written by `make bump_map` | T13 |
+| coverage 90% of lines and branches | slice 100% and 100%; top 99.4% and 98.2% | S13, T13 |
+| mutants 85% of all, 70% of control | slice 86.7% and 80%; top 86.7% and 100% | S13, T13 |
+| DRC and LVS | pass at both levels (fakeram taken as its LEF) | S13, T13 |
 
 Figures that involve the SRAMs rest on their typical-only views and
 behavioural models, so they are estimates.
@@ -152,7 +148,10 @@ The stages can also be run one at a time: `slice_place`, `slice_scan`,
 `top_cts`, `top_route`, `top_eco`. Each writes a checkpoint database under
 `build/vpu_slice/` or `build/vpu/`, with its log and a line in
 `runtimes.txt`. `NUM_THREADS` (default 8) pins the slice's thread count and
-`TOP_THREADS` (default 12) the top's. `make handoff_manifest RUN=T10` lists
+`TOP_THREADS` (default 12) the top's. `TOP_ECO=0` leaves the top's ECO
+stage out, so that the clock Vt trim and the final stage take the routing
+stage's database (a fallback when the ECO stage's second routing does not
+fit beside the sign-off). `make handoff_manifest RUN=T10` lists
 every hand-off file with its commit and run, and `make layout_picture`
 draws the whole block from its GDS.
 
