@@ -743,16 +743,15 @@ die to the east slice.
 
 The top's views were read back in a wrapper by OpenSTA and OpenROAD with
 ``make view_readback``, and each port's worst slack was compared with that of
-the final netlist and its parasitics. It has not been run on T13's views. On
-T10's views the check fails at SS, TT and FF, for two reasons. The views,
-written by ``write_timing_model``, carry no OCV derate and keep only the
-longest path in a clock-to-output arc, so input checks and the hold of
-``m_axis_tvalid`` read optimistic. The port delays, which the block's own
-constraints count from the reference register, count from the clock port at
-the boundary, so the clock-path credit that an output path shares with that
-register is lost and other output paths read pessimistic. The differences
-below are the view's slack less the netlist's, so a positive figure is
-optimistic (T10).
+the final netlist and its parasitics. On T13's views, as on T10's, the check
+fails at SS, TT and FF, for two reasons. The views, written by
+``write_timing_model``, carry no OCV derate and keep only the longest path in
+a clock-to-output arc, so input checks and output hold read optimistic. The
+port delays, which the block's own constraints count from the reference
+register, count from the clock port at the boundary, so the clock-path credit
+that an output path shares with that register is lost and output setup reads
+pessimistic. The differences below are the view's slack less the netlist's,
+so a positive figure is optimistic (T13).
 
 .. list-table::
    :header-rows: 1
@@ -761,28 +760,30 @@ optimistic (T10).
      - Setup (ps)
      - Hold (ps)
    * - SS
-     - -55.0 to +44.2
-     - -78.3 to +134.3
+     - -59.6 to +42.5
+     - -76.6 to +168.5
    * - TT
-     - -40.0 to +33.5
-     - -63.0 to +121.3
+     - -43.8 to +34.9
+     - -53.2 to +125.5
    * - FF
-     - -31.3 to +27.8
-     - -54.7 to +115.4
+     - -34.8 to +27.3
+     - -40.5 to +106.4
 
-At SS the inputs read up to 44.2 ps optimistic in setup (``m_axis_tready``)
-and 55.2 ps in hold (``s_axis_tdata``), and the hold of ``m_axis_tvalid``
-134.3 ps. The other outputs read pessimistic, up to 55.0 ps in setup
-(``scan_out``) and 78.3 ps in hold (``m_axis_tdata[102]``). A chip-level
-analysis that reads the views must move the port delays to the clock port in
-the same way. The reference register's late arrival is added to the maximum
-input delays and taken from the minimum output delays, and its early arrival
-serves the other two. At SS in T10 the reference of ``clk`` arrives at 462.8
-ps early and 528.2 ps late, and that of ``ring_clk`` at 260.3 and 299.2 ps.
-The difference, 65.4 and 38.9 ps, is the credit that output paths lose. Until
+At SS the inputs read up to 42.5 ps optimistic in setup (``m_axis_tready``),
+and the hold of the stream outputs up to 168.5 ps (``m_axis_tdata[56]``),
+since they leave two output registers through a select whose shorter path the
+view drops. The scan outputs read pessimistic, up to 59.6 ps in setup
+(``scan_out[8]``) and 76.6 ps in hold (``scan_out[3]``). A chip-level analysis
+that reads the views must move the port delays to the clock port in the same
+way. The reference register's late arrival is added to the maximum input
+delays and taken from the minimum output delays, and its early arrival serves
+the other two. At SS in T13 the reference of ``clk`` arrives at 488.9 ps early
+and 558.7 ps late, and that of ``ring_clk`` at 247.1 and 284.9 ps. The
+difference, 69.8 and 37.8 ps, is the credit that output paths lose. Until
 views of the top pass the check, port timing at the chip level should be
 checked on the netlist and its parasitics, or the view's slacks corrected by
-the differences above. The check reads the top's views only.
+the differences above. The check reads the top's views only, and a view
+without one timing arc is rejected (``make view_readback_bad``).
 
 Open items
 ----------
@@ -819,8 +820,8 @@ run.
        ``shift`` and -0.2 ps (FF) (T13)
      - the top's sign-off and its Liberty view do not show these paths
    * - hand-off views
-     - ``make view_readback`` fails on T10's views at SS, TT and FF and has
-       not been run on T13's (see Hand-off views)
+     - ``make view_readback`` fails on T13's views at SS, TT and FF (see
+       Hand-off views)
      - port timing read from the views needs the corrections given there
    * - sign-off and release
      - a clean ``make signoff`` of both levels in one session has not been

@@ -172,7 +172,12 @@ Sign-off of T13
 ---------------
 
 ``signoff run signoff/vpu.toml -j 8`` on T13's final database, with S13's
-report beside it, in about 72 minutes:
+report beside it, in about 72 minutes, ended ``SIGNOFF FAIL vpu (not signed
+off): 27 passed; failed: record; open: slack, electrical``. The record check
+failed on four figures that moved from those recorded at T10 (setup -24.2
+against -93.1 ps, hold +1.3 against -18.9 ps, cell area 4,961.3 against
+4,813.4 um2, excepted endpoints 1,304 against 1,416); a run with ``--record``
+writes them anew.
 
 .. code-block:: text
 
@@ -223,7 +228,18 @@ The own checks
      - FAIL on the clock spread only: 99.0 ps over the 11,330 registers of
        both levels at SS (491.6 to 590.6 ps) against 50 ps
    * - ``ir_report``
-     - see below
+     - PASS: at 1.25 times peak, worst VDD 1.704% at ``u_slice1`` (the top's
+       0.977% there plus the slice's 0.386%, times 1.25), worst VSS 1.595%
+       at ``u_slice2``, the top alone 1.296% and 1.279%, against 3%
+
+``make view_readback`` on T13's views (SS, FF, TT; 3 threads) timed all 365
+ports in OpenSTA and OpenROAD and failed at each corner as on T10's views (SS:
+470 ports optimistic beyond the bound, 8 pessimistic): setup up to +42.5 ps
+at ``m_axis_tready`` and -59.6 ps at ``scan_out[8]``, hold up to +168.5 ps at
+``m_axis_tdata[56]``, whose two output registers reach the port through a
+select whose shorter path the view drops. ``make view_readback_bad`` rejected
+a view without the setup arc of ``rst_n``, so the check still fails on a bad
+input after its output capture moved to ``scripts/capture.tcl``.
 
 The flat run's worst path is the stream input's write data across the die,
 ``u_stream/u_stream_in/issued_entry`` into ``u_slice3/strm_wdata1[18]``
