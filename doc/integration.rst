@@ -173,9 +173,9 @@ views do not give that figure (see Hand-off views).
      - FF
      - Run
    * - ``clk``, mean arrival at the top's registers (insertion delay)
-     - 520.9 ps
-     - 302.6 ps
-     - T10
+     - 530.2 ps
+     - 309.9 ps
+     - T13
    * - ``clk``, the top's registers, earliest to latest
      - 499.5 to 590.6 ps (91.1 ps)
      - 283.4 to 374.5 ps (91.1 ps)
@@ -195,14 +195,14 @@ views do not give that figure (see Hand-off views).
      - not recorded
      - T13
    * - ``clk``, port registers against the mean, limit 45.45 ps
-     - passes in T13's sign-off, 34.8 ps and none of 417 over in T10
-     - 29.2 ps, none over (T10)
-     - T13, T10
+     - 30.6 ps, none of 542 over
+     - 25.8 ps, none over
+     - T13
    * - ``clk``, clock slew, limit 60 ps
-     - passes in T13's sign-off, 84.2 ps at TT on one register clock pin
-       (``u_trip/ctl_group[4]``) in T10
+     - 42.3 ps at TT, none of 5,073 clock pins over (T10: 84.2 ps on
+       ``u_trip/ctl_group[4]``)
      -
-     - T13, T10
+     - T13
    * - ``clk``, the top's registers after the tree stage, placement estimate
      - 421.2 to 440.9 ps
      - not recorded
@@ -230,8 +230,8 @@ placement parasitics, and after the ECO stage the routed clock spread them
 from 483.6 to 632.0 ps. The clock Vt trim that follows the ECO stage swapped
 880 shared clock buffers and brought them to 499.5 to 590.6 ps. The registers
 of both levels together still spread over 99.0 ps at SS, against the
-specification's 50 ps. T13 gives no mean arrival at the top's registers, so
-the insertion delay in the table is still T10's.
+specification's 50 ps. The insertion delay in the table is the mean arrival
+at the top's registers on T13's final database.
 
 Port timing budgets
 -------------------
@@ -670,8 +670,8 @@ Hand-off views
 ``make handoff`` builds the views of both levels and the bump map. The slice's
 come from S13, which rebuilt S11's database from an empty build with the same
 figures. The top's come from T13's final database, after its ECO stage and
-the clock Vt trim, which is the database that was signed off. The top's views are written
-with the slices as their own views.
+the clock Vt trim, which is the database that was signed off. The top's
+views are written with the slices as their own views.
 
 .. list-table::
    :header-rows: 1
@@ -814,7 +814,7 @@ run.
      - 99.0 ps at SS over the registers of both levels, against 50 ps (T13).
        Three attempts have been made: the tree stage's leaf trim (T10), a
        trim in the ECO stage on T10's wires, and the clock Vt trim (T12, T13)
-     - the insertion delay is T10's mean (see Clocks)
+     - the insertion delay is T13's mean (see Clocks)
    * - flat timing
      - setup -72.3 ps (``func``, SS), and hold -4.4 ps (SS) in ``func`` and
        ``shift`` and -0.2 ps (FF) (T13)

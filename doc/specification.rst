@@ -871,8 +871,10 @@ placement parasitics and sign-off's on the extracted wires.
      - 13.6 ps late (T10), 5.5 ps late (T11)
      - T10, T11
    * - top, register arrival on the extracted wires
-     - 499.5 to 590.6 ps (T13), 478.2 to 595.1 ps and mean 520.9 ps (T10)
-     - 283.4 to 374.5 ps (T13), 265.8 to 359.8 ps and mean 302.6 ps (T10)
+     - 499.5 to 590.6 ps, mean 530.2 ps (T13); 478.2 to 595.1 ps, mean
+       520.9 ps (T10)
+     - 283.4 to 374.5 ps, mean 309.9 ps (T13); 265.8 to 359.8 ps, mean
+       302.6 ps (T10)
      - T13, T10
    * - top, clock skew, port skew against 45.45 ps, clock slew
      - 91.1 ps, port skew 30.6 ps, clock slew 42.3 ps at TT (T13);

@@ -1,5 +1,5 @@
 Top closure: the ECO stage to its end and the clock Vt trim (T12)
-================================================================
+=================================================================
 
 T12 runs the ECO stage, a new clock Vt trim stage and the final stage on
 T11's routed top (``build/vpu/6_route.odb`` of T11, RTL of commit 6fc1e1f),
