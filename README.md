@@ -52,8 +52,8 @@ runs S13 and T13 (`runs/top_t13.rst`), at the RTL of commit 48731cc.
   48731cc). Its sign-off was cut off with the machine that held it.
 - Function: the bench, coverage, mutants (86.7% of all, 100% of control at
   the top, run F3) and gate-level simulation pass at both levels.
-- CI: `make ci` from a clean clone at commit af442e2, with an empty HOME,
-  ended with exit 0.
+- CI: `.ci/run` (`make ci`) from a clean clone at commit 52cd8e0, with an
+  empty HOME, ended with exit 0; later commits change documents only.
 
 Closed since the last record: the top's drop at peak (the grid of T11, now
 signed off), the rtl check on a built top, the levels check, the clock check
