@@ -176,8 +176,10 @@ report beside it, in about 72 minutes, ended ``SIGNOFF FAIL vpu (not signed
 off): 27 passed; failed: record; open: slack, electrical``. The record check
 failed on four figures that moved from those recorded at T10 (setup -24.2
 against -93.1 ps, hold +1.3 against -18.9 ps, cell area 4,961.3 against
-4,813.4 um2, excepted endpoints 1,304 against 1,416); a run with ``--record``
-writes them anew.
+4,813.4 um2, excepted endpoints 1,304 against 1,416). A second whole run,
+``signoff run signoff/vpu.toml -j 8 --record``, wrote the 20 figures to
+``runs/signoff.csv`` and ended ``SIGNOFF OPEN vpu (not signed off): 27
+passed; open: slack, electrical``, with the same items.
 
 .. code-block:: text
 

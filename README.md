@@ -28,11 +28,11 @@ runs S13 and T13 (`runs/top_t13.rst`), at the RTL of commit 48731cc.
   sign-off 11 minutes): `SIGNOFF PASS vpu_slice: 29 passed`, setup +21.8 ps,
   hold +0.9 ps, drop 0.386%, the same figures as S11 and S12.
 - Top, run T13: routing stage, ECO stage, clock Vt trim and final stage, then
-  `signoff run signoff/vpu.toml -j 8`: `SIGNOFF FAIL vpu (not signed off):
-  27 passed; failed: record; open: slack, electrical`. The record check
-  fails because four figures moved from those recorded at T10 (setup, hold,
-  cell area and excepted endpoints), which a run with `--record` writes
-  anew. Every other check passes but `slack` (setup -24.2 ps at SS on 26 of 11,979 endpoints, `u_slice0`'s
+  `signoff run signoff/vpu.toml -j 8 --record`: `SIGNOFF OPEN vpu (not
+  signed off): 27 passed; open: slack, electrical`, with T13's figures
+  written to `runs/signoff.csv` (the run before it, without `--record`,
+  failed only the record check, on figures moved since T10). Every check
+  passes but `slack` (setup -24.2 ps at SS on 26 of 11,979 endpoints, `u_slice0`'s
   reduction outputs into `u_reduce`; hold met at every corner) and
   `electrical` (6 pins over the slew limit, up to 345 ps against 320 ps; one
   pin at 51.8 fF against 46.08 fF; `scan_in[8]` without a port buffer). The
