@@ -249,56 +249,85 @@ global_route -end_incremental -congestion_report_file $out/6_eco_congestion.rpt
 global_connect
 step_done global_route
 
-# T11's router, keeping the wires of the untouched nets, stopped twice in its third iteration
-# with DRT-1231 at the scan input of a flop whose net, cell and neighbours the ECO had left as
-# they were (read from the placed ECO database): the access points that the router gives such
-# a pin need not be those that the kept wires of its neighbouring pins were routed to. Every
-# signal wire is therefore destroyed and the router starts from the global routes, as the
-# routing stage's router did on the same cells without a stop
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# By default every signal wire is destroyed and the router starts from the global routes, as the
+# routing stage's router did on the same cells: T11's router, keeping the wires of the untouched
+# nets, stopped twice in its third iteration with DRT-1231 at the scan input of a flop whose net,
+# cell and neighbours the ECO had left as they were. T13 routed so in 55 minutes, and the
+# repair's +3.1 ps fell back to -24.3 ps on the new wires. ECO_KEEP_WIRES=1 keeps the untouched
+# nets' wires instead; a pin whose access point the router cannot join to a kept wire stops it
+# with DRT-1231, that net's wires are destroyed and the router runs again, at most three times,
+# and if it still stops, or names no pin, every signal wire is destroyed and it runs from the
+# global routes. On T13's routes that mode stopped once after 35 minutes, in its second
+# iteration, on an untouched flop's D pin (run T13, ECO trial)
+proc destroy_all_signal_wires {block} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
+  return $destroyed
 }
-puts "wires destroyed before routing: $destroyed"
-
-# an untouched net whose pin lost its access point stops the router (DRT-1231), which names the
-# pin in the stage's log only (T10's ECO stopped so after 50 minutes): those nets' wires are
-# destroyed and the router runs again, at most twice
-set route_args [list -output_drc $out/6_eco_drc.rpt -verbose 1]
-set stage_log $out/logs/6_eco.log
-if {[info exists ::env(ECO_LOG)]} {
-  set stage_log $::env(ECO_LOG)
-}
-for {set attempt 0} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-  puts "detailed route stopped: $message"
-  flush stdout
-  if {$attempt >= 2 || ![file exists $stage_log]} {
-    error "detailed route failed: $message"
-  }
-  set stream [open $stage_log r]
-  set text [read $stream]
-  close $stream
-  set retried 0
-  foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+proc unaccessed_pin_nets {block text} {
+  set nets {}
+  foreach {match pin_name} [regexp -all -inline {DRT-1231\]?\s+Pin (\S+) does not have access point} $text] {
     set slash [string last / $pin_name]
     set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} {
       continue
     }
     set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr retried
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getNet] getName] [$iterm getNet]
     }
   }
-  if {!$retried} {
-    error "detailed route failed and its log names no routed pin without access: $message"
-  }
-  puts "nets routed again after the stop: $retried"
+  return $nets
 }
+set route_args [list -output_drc $out/6_eco_drc.rpt -verbose 1]
+set stage_log $out/logs/6_eco.log
+if {[info exists ::env(ECO_LOG)]} {
+  set stage_log $::env(ECO_LOG)
+}
+set route_mode incremental
+if {![info exists ::env(ECO_KEEP_WIRES)] || $::env(ECO_KEEP_WIRES) ne "1"} {
+  set route_mode full
+  puts "wires destroyed before routing from the global routes: [destroy_all_signal_wires $block]"
+}
+set route_attempts 0
+while {1} {
+  incr route_attempts
+  if {![catch {detailed_route {*}$route_args} message]} {
+    break
+  }
+  puts "detailed route stopped: $message"
+  flush stdout
+  if {$route_mode eq "full"} {
+    error "detailed route failed from the global routes: $message"
+  }
+  set text $message
+  if {[file exists $stage_log]} {
+    set stream [open $stage_log r]
+    append text "\n" [read $stream]
+    close $stream
+  }
+  set retried 0
+  if {$route_attempts <= 3} {
+    dict for {name net} [unaccessed_pin_nets $block $text] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr retried
+      }
+    }
+  }
+  if {$retried} {
+    puts "nets routed again after the stop: $retried"
+  } else {
+    set route_mode full
+    puts "wires destroyed before routing from the global routes: [destroy_all_signal_wires $block]"
+  }
+}
+puts "detailed route: $route_mode, $route_attempts attempts"
 set violations [drt::detailed_route_num_drvs]
 step_done detailed_route
 
@@ -350,6 +379,8 @@ foreach line $clock_eco_log {
 puts $summary "repair_cells_added $repair_cells"
 puts $summary "nets_routed_again $rerouted"
 puts $summary "detailed_violations $violations"
+puts $summary "detailed_route_mode $route_mode"
+puts $summary "detailed_route_attempts $route_attempts"
 foreach {name seconds} $step_times {
   puts $summary "runtime_${name}_s $seconds"
 }
