@@ -731,7 +731,9 @@ The Liberty views are written on the extracted routes, with propagated clocks
 and without a driving cell on the ports, since the timing model would
 otherwise count the driver into every arc. The slice's clock tree path arcs
 give its earliest and latest register arrival, 199.2 and 251.9 ps at SS and
-118.2 and 163.6 ps at FF (S11's views). The top's arcs of ``clk`` in T10's SS
+118.2 and 163.6 ps at FF (S11's views). From commit 7f43de5 the slice's views give
+each data check as a table over the input pin's transition (0 to 320 ps), and
+limit each input to 320 ps; the top's own views keep single-number checks. The top's arcs of ``clk`` in T10's SS
 view run from 241.5 ps (earliest, rising) to 602.4 ps (latest, falling),
 wider than its registers' 478.2 to 595.1 ps, so the chip's clock tree should
 be balanced on the mean arrival given under Clocks. The top's sign-off times

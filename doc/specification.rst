@@ -910,6 +910,17 @@ SS. Sign-off drives the slice's clock port with a ``BUFx2_ASAP7_75t_R``, as
 the slice's constraints do, and reads a mean of 260.0 ps (S12). How much of
 the 34.4 ps between the two that driver accounts for is not yet measured.
 
+The views' data checks follow the slew at the slice's input pins. From commit
+7f43de5 each view is written five times a corner, with every data input at 0,
+40, 80, 160 and 320 ps, and each setup, hold, recovery and removal check is a
+table over the constrained pin's transition; every input pin carries the
+kit's 320 ps as its ``max_transition``, which the top's repair and sign-off
+hold. Before, the checks were single numbers timed at no slew and the pins had
+no limit: in T13, 373 of the slices' 1,392 input pins were over 320 ps at SS,
+and the stream input's write data into ``u_slice3``, 808 ps at the pin, read
++26.2 ps at the top and -72.3 ps in flat timing (run record Release 1.0,
+section The slice's views and the slew at the slices' pins).
+
 The window of 45 ps is met for each slice's mean in the tree stage of T10 and
 T11, and on the extracted wires ``check_targets`` finds each slice's
 insertion within it (T10, T13). It is not met between single registers. In
