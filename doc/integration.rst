@@ -12,11 +12,14 @@ the interface specification.
 
 The slice is signed off in run S9, repeated from a clean checkout by S10, on
 the current RTL by S12, which signed off the database of S11, and from an
-empty build by S13 with the same figures. The top is not signed off. Run T13
-built it from an empty build on the current RTL (commit 48731cc), with the
-power grid described here, through its ECO stage and the clock Vt trim. Its
-sign-off passes every check but slack and electrical, which stand open with
-the items listed under Open items. Each figure below names the run that
+empty build by S13 with the same figures, and again in the release run R1 with
+``--release``. The top is not signed off. R1, the run of release 1.0 (commit
+b8873ed), built it from a clean checkout on the current RTL (commit 48731cc),
+with the power grid described here, through its ECO stage and the clock Vt
+trim. Its sign-off meets every timing check, and fails electrical (four slice
+input pins over the slew limit), clocks (one leaf's slew at TT) and record,
+which stand open with the items listed under Open items; figures below that
+name T13 were not read again in R1. Each figure below names the run that
 measured it. Figures that rest on the SRAMs' typical-only, abstract views
 are estimates.
 
@@ -173,56 +176,56 @@ views do not give that figure (see Hand-off views).
      - FF
      - Run
    * - ``clk``, mean arrival at the top's registers (insertion delay)
-     - 530.2 ps
-     - 309.9 ps
-     - T13
+     - 520.9 ps
+     - 308.1 ps
+     - R1
    * - ``clk``, the top's registers, earliest to latest
-     - 499.5 to 590.6 ps (91.1 ps)
-     - 283.4 to 374.5 ps (91.1 ps)
-     - T13
+     - 475.1 to 594.2 ps (119.1 ps)
+     - 270.8 to 378.4 ps (107.6 ps)
+     - R1
    * - ``clk``, the slices' registers, flat timing of both levels
-     - means 528.5, 515.1, 511.8 and 508.4 ps, each slice within 40.3 ps
-     - not recorded
-     - T13
+     - means 512.7, 503.8, 493.5 and 497.6 ps, each slice within 40.3 ps
+     - means 326.6, 318.7, 311.0 and 314.7 ps, each within 36.9 ps
+     - R1
    * - ``clk``, every register of both levels, flat timing
-     - 491.6 to 590.6 ps (99.0 ps)
-     - 311.0 to 374.5 ps
-     - T13
+     - 475.1 to 594.2 ps (119.1 ps)
+     - 270.8 to 378.4 ps (107.6 ps)
+     - R1
    * - ``clk``, the slices' insertion, and against the top's registers,
        limit 45.45 ps
-     - 507.4 to 527.1 ps (the top's 281.8 to 301.6 ps and the slice's
-       225.6 ps), -3.1 to -22.8 ps
+     - 492.5 to 511.3 ps (the top's 266.9 to 285.7 ps and the slice's
+       225.6 ps), -9.7 to -28.5 ps
      - not recorded
-     - T13
+     - R1
    * - ``clk``, port registers against the mean, limit 45.45 ps
-     - 30.6 ps, none of 542 over
-     - 25.8 ps, none over
-     - T13
+     - 45.29 ps, none of 542 over
+     - 36.6 ps, none over
+     - R1
    * - ``clk``, clock slew, limit 60 ps
-     - 42.3 ps at TT, none of 5,073 clock pins over (T10: 84.2 ps on
-       ``u_trip/ctl_group[4]``)
+     - 85.5 ps at TT on the five registers of one leaf, 5 of 5,073 clock
+       pins over (T13: 42.3 ps, none over)
      -
-     - T13
+     - R1
    * - ``clk``, the top's registers after the tree stage, placement estimate
-     - 421.2 to 440.9 ps
+     - 434.7 to 469.5 ps
      - not recorded
-     - T13
+     - R1
    * - ``ring_clk``, mean arrival, earliest to latest
      - 279.7 ps, 264.0 to 301.8 ps
      - 150.1 ps, 139.2 to 165.9 ps
      - T10
    * - ``ring_clk``, registers after the tree stage, placement estimate
-     - 290.8 to 305.5 ps
+     - 294.0 to 309.5 ps
      - not recorded
-     - T13
+     - R1
    * - ``ring_clk``, port registers against the mean, limit 500 ps
      - 22.1 ps
      - 15.8 ps
      - T10
 
-T13's figures, other than the tree stage's, are on the extracted wires of
-its final database, from ``check_targets`` and the flat timing of both
-levels. T10's are from its
+R1's figures, other than the tree stage's and the port registers', are on
+the extracted wires of its final database, from ``check_targets`` and the flat
+timing of both levels; the port registers' are from R1's sign-off. T10's are from its
 sign-off, with a ``BUFx2_ASAP7_75t_R`` driving each clock pin as the port
 constraints assume. The tree stage's estimate does not hold on the routed
 clock. T13's tree stage put the top's registers at 421.2 to 440.9 ps at SS on
@@ -230,8 +233,10 @@ placement parasitics, and after the ECO stage the routed clock spread them
 from 483.6 to 632.0 ps. The clock Vt trim that follows the ECO stage swapped
 880 shared clock buffers and brought them to 499.5 to 590.6 ps. The registers
 of both levels together still spread over 99.0 ps at SS, against the
-specification's 50 ps. The insertion delay in the table is the mean arrival
-at the top's registers on T13's final database.
+specification's 50 ps. In R1 the ECO stage left them at 461.1 to 623.4 ps, the
+clock Vt trim (1,151 shared buffers swapped) brought them to 475.1 to 594.2
+ps, and both levels spread over 119.1 ps. The insertion delay in the table is
+the mean arrival at the top's registers on R1's final database.
 
 Port timing budgets
 -------------------
@@ -492,8 +497,8 @@ of the hand-off lists every bump by name, net and centre.
      - T10
    * - peak power of the block
      -
-     - about 121 mW at TT (T13), 120.3 mW and 172 mA on each rail (T10)
-     - T13, T10
+     - 121.8 mW at TT (R1), 120.3 mW and 172 mA on each rail (T10)
+     - R1, T10
    * - static drop at peak, slice
      - 0.4% (2.8 mV)
      - 0.386% (2.70 mV)
@@ -504,22 +509,22 @@ of the hand-off lists every bump by name, net and centre.
      - T10
    * - static drop at peak, top, the grid as built
      - 2.0% (14.0 mV)
-     - 1.037% on VDD (7.26 mV), 1.023% on VSS (7.16 mV)
-     - T13
+     - 1.042% on VDD (7.3 mV), 1.025% on VSS (7.17 mV)
+     - R1
    * - drop per rail at 1.25 times peak, both levels
      - 3% (21 mV)
-     - 1.704% on VDD at ``u_slice1``, 1.595% on VSS at ``u_slice2``; the
-       top alone 1.296% and 1.279%
-     - T13, S13
+     - 1.707% on VDD at ``u_slice1``, 1.599% on VSS at ``u_slice2``; the
+       top alone 1.303% and 1.281%
+     - R1
 
 Peak power is that of the testbench's peak workload: back-to-back complex
 products on full-scale random data with both stream ports busy. Sign-off
 reads it at TT and counts each slice at the 21.3 mW of its own run, so the
 four slices' 85.2 mW rest on one slice's activity and are an estimate. T10's
 120.3 mW is 172 mA on each rail at 0.7 V, and 215 mA at 1.25 times peak,
-which is 10.7 mA for each of a rail's 20 bumps on average. T13's sign-off
-reads about 121 mW. T10's drop was worst at the slices' supply pins, in a
-mesh with pairs every 25 um. On the grid as built, T13's sign-off reads the
+which is 10.7 mA for each of a rail's 20 bumps on average. R1's sign-off
+reads 121.8 mW. T10's drop was worst at the slices' supply pins, in a
+mesh with pairs every 25 um. On the grid as built, R1's sign-off (as T13's) reads the
 worst drop on ``VDD`` at the program memory (``u_seq/u_program/u_ram``) and
 on ``VSS`` at the lookup table (``u_lookup/u_table/u_ram``). The estimate
 made earlier with OpenROAD's PSM, with the sign-off's resistances and
@@ -738,14 +743,16 @@ view run from 241.5 ps (earliest, rising) to 602.4 ps (latest, falling),
 wider than its registers' 478.2 to 595.1 ps, so the chip's clock tree should
 be balanced on the mean arrival given under Clocks. The top's sign-off times
 the slices by their views, and flat timing of both netlists finds worse paths
-across the boundary. In T13 it reads setup -72.3 ps at SS against the
+across the boundary. In T13 it read setup -72.3 ps at SS against the
 sign-off's -24.2 ps, worst on the stream input's write data
 (``u_stream/u_stream_in/issued_entry``) into ``u_slice3``, which crosses the
-die to the east slice.
+die to the east slice. With the slice's checks over input slew and its pins'
+limit (commit 7f43de5), R1 reads -12.4 ps there against the sign-off's
++0.04 ps.
 
 The top's views were read back in a wrapper by OpenSTA and OpenROAD with
 ``make view_readback``, and each port's worst slack was compared with that of
-the final netlist and its parasitics. On T13's views, as on T10's, the check
+the final netlist and its parasitics. On R1's views, as on T10's and T13's, the check
 fails at SS, TT and FF, for two reasons. The views, written by
 ``write_timing_model``, carry no OCV derate and keep only the longest path in
 a clock-to-output arc, so input checks and output hold read optimistic. The
@@ -753,7 +760,7 @@ port delays, which the block's own constraints count from the reference
 register, count from the clock port at the boundary, so the clock-path credit
 that an output path shares with that register is lost and output setup reads
 pessimistic. The differences below are the view's slack less the netlist's,
-so a positive figure is optimistic (T13).
+so a positive figure is optimistic (R1).
 
 .. list-table::
    :header-rows: 1
@@ -762,20 +769,20 @@ so a positive figure is optimistic (T13).
      - Setup (ps)
      - Hold (ps)
    * - SS
-     - -59.6 to +42.5
-     - -76.6 to +168.5
+     - -57.6 to +45.3
+     - -74.8 to +147.5
    * - TT
-     - -43.8 to +34.9
-     - -53.2 to +125.5
+     - -43.2 to +33.1
+     - -52.6 to +120.0
    * - FF
-     - -34.8 to +27.3
-     - -40.5 to +106.4
+     - -34.9 to +25.8
+     - -40.7 to +111.8
 
-At SS the inputs read up to 42.5 ps optimistic in setup (``m_axis_tready``),
-and the hold of the stream outputs up to 168.5 ps (``m_axis_tdata[56]``),
+At SS the inputs read up to 45.3 ps optimistic in setup (``m_axis_tready``),
+and the hold of the stream outputs up to 147.5 ps (``m_axis_tdata[32]``),
 since they leave two output registers through a select whose shorter path the
-view drops. The scan outputs read pessimistic, up to 59.6 ps in setup
-(``scan_out[8]``) and 76.6 ps in hold (``scan_out[3]``). A chip-level analysis
+view drops. The scan outputs read pessimistic, up to 57.6 ps in setup
+(``scan_out[9]``) and 74.8 ps in hold (``scan_out[5]``). A chip-level analysis
 that reads the views must move the port delays to the clock port in the same
 way. The reference register's late arrival is added to the maximum input
 delays and taken from the minimum output delays, and its early arrival serves
@@ -799,36 +806,35 @@ run.
    * - Item
      - Figure
      - Bearing on integration
-   * - setup
-     - -24.2 ps at SS on 26 of 11,979 endpoints, worst from
-       ``u_slice0/red_re[2]`` to ``u_reduce/tree_re[11]``. Setup at TT and
-       FF and hold at SS, TT and FF are met (T13)
-     - the worst path is inside the block; every port check passes
    * - electrical
-     - slew over 320 ps on six pins, worst 345.0 ps on
-       ``u_reduce/_2066_/A``, 51.78 fF against 46.08 fF on
-       ``u_rdxbar/g_lane[6].u_x/_156_/Y``, and ``scan_in[8]`` wired to a
-       flop's scan input with no port buffer (T13). The scan stage adds the
-       port buffer from a change after T13, which has not been built yet
-     - ``scan_in[8]`` presents a flop's scan input to the tester, with no
-       port buffer
+     - slew over 320 ps at SS on four slice input pins, worst 429.5 ps on
+       ``u_slice3/ctl_index[1]`` and ``[2]``, then ``u_slice3/strm_wdata[58]``
+       and ``u_slice2/ctl_index[2]`` (R1); the slices' pins carry the limit
+       from commit 7f43de5. Capacitance and port buffers pass
+     - inside the block
+   * - clock slew
+     - 85.5 ps at TT against 60 ps on the five registers of one leaf,
+       ``clknet_leaf_75_clk_regs`` (R1); cause not yet found
+     - inside the block
    * - clock spread
-     - 99.0 ps at SS over the registers of both levels, against 50 ps (T13).
-       Three attempts have been made: the tree stage's leaf trim (T10), a
-       trim in the ECO stage on T10's wires, and the clock Vt trim (T12, T13)
-     - the insertion delay is T13's mean (see Clocks)
+     - 119.1 ps at SS over the registers of both levels, against 50 ps (R1;
+       T13: 99.0 ps). Three attempts have been made: the tree stage's leaf
+       trim (T10), a trim in the ECO stage on T10's wires, and the clock Vt
+       trim (T12, T13, R1)
+     - the insertion delay is R1's mean (see Clocks)
    * - flat timing
-     - setup -72.3 ps (``func``, SS), and hold -4.4 ps (SS) in ``func`` and
-       ``shift`` and -0.2 ps (FF) (T13)
-     - the top's sign-off and its Liberty view do not show these paths
+     - setup -12.4 ps (``func``, SS), hold -8.0 ps (SS) in ``func`` and
+       ``shift``; FF met (R1; T13: -72.3 ps and -4.4 ps)
+     - the top's sign-off, which times the slices by their views, meets
+       these paths
    * - hand-off views
-     - ``make view_readback`` fails on T13's views at SS, TT and FF (see
+     - ``make view_readback`` fails on R1's views at SS, TT and FF (see
        Hand-off views)
      - port timing read from the views needs the corrections given there
-   * - sign-off and release
-     - a clean ``make signoff`` of both levels in one session has not been
-       run, and release 1.0 is open
-     - the views and sign-off figures are T13's
+   * - record
+     - R1's top figures are not yet in ``runs/signoff.csv``: a release run
+       may not write the record
+     - none
 
 The slice's ECO stage swaps cells for faster ones of the same outline only,
 and found nothing to swap in S11.

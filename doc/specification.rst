@@ -75,22 +75,26 @@ are the 18 macros.
      - 20,142
      - 22,722
      - 90,888
-     - S11, S13
+     - S11, S13, R1
    * - top
      - 1
      - 27,571
-     - 37,772
-     - 37,772
-     - T13
+     - 39,018
+     - 39,018
+     - R1
    * - block
      -
      - 108,000 in all
      -
-     - 128,660
-     - S13, T13
+     - 129,906
+     - R1
 
-The block holds 128,660 placed standard cells (T13), against about 126,000
-planned.
+The block holds 129,906 placed standard cells (R1; 128,660 in T13), against
+about 126,000 planned. R1's top holds 2,875 hold buffers and 1,220 leaf trim
+buffers from the clock-tree stage, 3,309 cells from the repair on global
+routes (among them 2,299 hold and 932 slew buffers, many of them for the
+slices' input pins, whose slew limit the top holds from R1 on), and 345 cells
+from the ECO stage (338 hold buffers).
 The slice's 22,722 include 1,686 hold buffers, 241 clock buffers and 181
 dummy loads of its tree (S11). The top's 37,772 include 2,952 hold buffers
 and 1,129 leaf trim buffers from the clock-tree stage, 2,602 cells from the
@@ -871,29 +875,29 @@ placement parasitics and sign-off's on the extracted wires.
      - 13.6 ps late (T10), 5.5 ps late (T11)
      - T10, T11
    * - top, register arrival on the extracted wires
-     - 499.5 to 590.6 ps, mean 530.2 ps (T13); 478.2 to 595.1 ps, mean
-       520.9 ps (T10)
-     - 283.4 to 374.5 ps, mean 309.9 ps (T13); 265.8 to 359.8 ps, mean
-       302.6 ps (T10)
-     - T13, T10
+     - 475.1 to 594.2 ps, mean 520.9 ps (R1); 499.5 to 590.6 ps, mean
+       530.2 ps (T13)
+     - 270.8 to 378.4 ps, mean 308.1 ps (R1); 283.4 to 374.5 ps, mean
+       309.9 ps (T13)
+     - R1, T13
    * - top, clock skew, port skew against 45.45 ps, clock slew
-     - 91.1 ps, port skew 30.6 ps, clock slew 42.3 ps at TT (T13);
-       116.9 ps, 34.8 ps and 84.2 ps at TT on one register clock pin (T10)
-     - port skew 25.8 ps (T13), 29.2 ps (T10)
-     - T13, T10
+     - 119.1 ps, port skew 45.29 ps, clock slew 85.5 ps at TT on one leaf's
+       five registers (R1); 91.1 ps, 30.6 ps and 42.3 ps (T13)
+     - port skew 36.6 ps (R1), 25.8 ps (T13)
+     - R1, T13
    * - slices' registers, flat timing of both levels
-     - means 528.5, 515.1, 511.8 and 508.4 ps, each slice within 40.3 ps
-     - not recorded
-     - T13
+     - means 512.7, 503.8, 493.5 and 497.6 ps, each slice within 40.3 ps
+     - means 326.6, 318.7, 311.0 and 314.7 ps, each within 36.9 ps
+     - R1
    * - every register of both levels, flat timing
-     - 491.6 to 590.6 ps (99.0 ps)
-     - 311.0 to 374.5 ps
-     - T13
+     - 475.1 to 594.2 ps (119.1 ps)
+     - 270.8 to 378.4 ps (107.6 ps)
+     - R1
    * - slices' clock insertion, and against the top's registers
-     - 507.4 to 527.1 ps (the top's 281.8 to 301.6 ps and the slice's
-       225.6 ps), -3.1 to -22.8 ps
+     - 492.5 to 511.3 ps (the top's 266.9 to 285.7 ps and the slice's
+       225.6 ps), -9.7 to -28.5 ps
      - not recorded
-     - T13
+     - R1
    * - top, ``ring_clk`` register arrival, tree stage
      - 290.8 to 305.5 ps
      - not recorded
@@ -934,6 +938,13 @@ the east slice, -41.3 ps into ``u_slice2``, and -30.5 ps from ``u_slice0``'s
 reduction output into ``u_reduce``. The top's sign-off, which times the
 slices by their views, reads -24.2 ps. The ``ring_clk`` tree meets its port
 skew with 22.1 ps at SS against 500 ps (T10), and T13's sign-off passes it.
+
+In R1 (release 1.0) the clock Vt trim put the top's registers at 475.1 to
+594.2 ps at SS, against 434.7 to 469.5 ps in its tree stage, and the registers
+of both levels spread over 119.1 ps. Flat timing reads setup -12.4 ps at SS,
+still worst on the stream input's write data into ``u_slice3``, and hold
+-8.0 ps; the top's sign-off, now reading the slices' checks over input slew,
+meets setup with +0.04 ps and hold with +1.8 ps.
 
 Resets
 ~~~~~~
@@ -1233,20 +1244,20 @@ estimates added.
      - S12, S13
    * - top, power in the peak window
      -
-     - about 121 mW at TT, the slices included
-     - T13
+     - 121.8 mW at TT, the slices included
+     - R1
    * - top, static drop at peak power, T10's grid
      - 2.0% (14.0 mV)
      - 2.885% on VDD (20.2 mV), 2.689% on VSS
      - T10
    * - top, static drop at peak power, the grid as built
      - 2.0% (14.0 mV)
-     - 1.037% on VDD (7.26 mV), 1.023% on VSS (7.16 mV)
-     - T13
+     - 1.042% on VDD (7.3 mV), 1.025% on VSS (7.17 mV)
+     - R1
    * - both levels, drop per rail at 1.25 times peak
      - 3% (21 mV)
-     - 1.704% on VDD (``u_slice1``), 1.595% on VSS (``u_slice2``)
-     - T13, S13
+     - 1.707% on VDD (``u_slice1``), 1.599% on VSS (``u_slice2``)
+     - R1
 
 Before the east pair, S8 dropped 0.498% on VDD and 0.552% on VSS. On the
 grid as built, T13's sign-off puts the top's worst drop on VDD at the program
@@ -1255,8 +1266,9 @@ memory (``u_seq/u_program/u_ram``) and on VSS at the lookup table
 give 1.42% at peak and 1.77% at 1.25 times peak on VDD, if the worst drops of
 the two levels add, against 2.4% and 3%. The report at 1.25 times peak adds,
 for each slice instance, the top's drop at the instance to the slice's own
-worst drop: on T13 the worst is 1.363% at peak and 1.704% at 1.25 times peak
-on VDD at ``u_slice1``, and 1.595% on VSS at ``u_slice2``.
+worst drop: on R1 the worst is 1.366% at peak and 1.707% at 1.25 times peak
+on VDD at ``u_slice1``, and 1.599% on VSS at ``u_slice2`` (T13: 1.363%, 1.704%
+and 1.595%).
 
 Routing layers and cells
 ------------------------
@@ -1270,5 +1282,6 @@ router violations. T13 routed the top's signals on M2 to M7 with no net
 above its layers and no violation after its ECO stage. In the top's global
 route M2 gives up 35% of its capacity and M3 to M7 25%, because M2 carries
 the strip's pin access and held most of the violations of the top's first
-router pass (T4). SLVT cells are 8.6% of the top's cells (T13) and 7.8% of
-the slice's (S11, S13).
+router pass (T4). SLVT cells are 9.7% of the top's cells (R1; 8.6% in T13)
+and 7.8% of the slice's (S11, S13, R1). R1 routed the top with no router
+violation after its ECO stage.

@@ -307,6 +307,28 @@ decided something are linked in the last column.
      - 0
      - 4,961
      - :doc:`top_t13`
+   * - R1
+     - ``vpu_slice``
+     - 7f43de5, clean clone, empty build (release 1.0)
+     - sign-off with ``--release``: PASS, 29 checks
+     - +21.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,732
+     - :doc:`release_1_0`
+   * - R1
+     - ``vpu``
+     - 7f43de5 to the final database, b8873ed from the Liberty views (release 1.0)
+     - routed, ECO, clock Vt trim, final, sign-off with ``--release`` (failed: electrical, clocks, record; slack's stale row)
+     - +0.04
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 5,117
+     - :doc:`release_1_0`
    * - F1
      - both
      - 961cfb3
