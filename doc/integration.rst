@@ -814,7 +814,8 @@ run.
      - inside the block
    * - clock slew
      - 85.5 ps at TT against 60 ps on the five registers of one leaf,
-       ``clknet_leaf_75_clk_regs`` (R1); cause not yet found
+       ``clknet_leaf_75_clk_regs`` (R1), whose route carries 20.5 fF of wire
+       for pins within 22 by 7 um
      - inside the block
    * - clock spread
      - 119.1 ps at SS over the registers of both levels, against 50 ps (R1;

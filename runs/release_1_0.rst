@@ -271,10 +271,12 @@ The clock slew miss
 
 Read from R1's final database and its extraction at TT: the leaf net
 ``clknet_leaf_75_clk_regs`` is driven by a ``BUFx8_ASAP7_75t_SL`` whose output
-slew is 32.0 ps, and its five registers, all within 5 um of it, see 79.2 to
+slew is 32.0 ps, and its five registers, 8 to 13 um from it, see 79.2 to
 85.5 ps; the leaf buffer's input has 178.6 ps from
-``clkbuf_4_3__f_clk_regs`` (``BUFx12``, fanout 11). Why the slew grows so much
-over so short a net is not yet found.
+``clkbuf_4_3__f_clk_regs`` (``BUFx12``, fanout 11). ``report_net`` gives the
+net 20.5 fF of wire for pins that lie within 22 by 7 um (about 6 fF of wire
+would be usual there), so its route takes a long detour; why the router took
+it is not yet found.
 
 The top's layout
 ~~~~~~~~~~~~~~~~

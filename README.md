@@ -67,7 +67,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Slew on 4 slice input pins (long top nets into `u_slice3` and `u_slice2`
   that the ECO stage's repair left after its reroute).
-- Clock slew on one leaf at TT, cause not yet found.
+- Clock slew on one leaf at TT: the leaf's route carries 20.5 fF of wire
+  for pins within 22 by 7 um, a detour whose cause is not yet found.
 - Flat timing at SS: setup -12.4 ps and hold -8.0 ps across the levels.
 - The clock spread over both levels, 119.1 ps at SS against 50 ps, after
   three attempts.
