@@ -54,8 +54,8 @@ the stages built before it, as the record says.
   both levels in R1's sign-off (mutants 86.7% of all at both levels, 80% and
   100% of control).
 - CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-  commit 7f43de5; b8873ed changes only the top's view writing, which CI does
-  not run.
+  commit 7f43de5 and again at 54dbd45, after the release commit; the
+  commits after 54dbd45 change documents and run records only.
 
 Closed since T13: the top's setup (-24.2 ps to +0.04 ps), its capacitance
 and `scan_in[8]`'s port buffer, the slices' views (their checks now follow
