@@ -17,8 +17,9 @@ empty build by S13 with the same figures, and again in the release run R1 with
 b8873ed), built it from a clean checkout on the current RTL (commit 48731cc),
 with the power grid described here, through its ECO stage and the clock Vt
 trim. Its sign-off meets every timing check, and fails electrical (four slice
-input pins over the slew limit), clocks (one leaf's slew at TT) and record,
-which stand open with the items listed under Open items; figures below that
+input pins over the slew limit) and clocks (one leaf's slew at TT), which
+stand open with the items listed under Open items (a later run wrote R1's
+figures to the record and ended ``SIGNOFF OPEN``); figures below that
 name T13 were not read again in R1. Each figure below names the run that
 measured it. Figures that rest on the SRAMs' typical-only, abstract views
 are estimates.
@@ -832,10 +833,5 @@ run.
      - ``make view_readback`` fails on R1's views at SS, TT and FF (see
        Hand-off views)
      - port timing read from the views needs the corrections given there
-   * - record
-     - R1's top figures are not yet in ``runs/signoff.csv``: a release run
-       may not write the record
-     - none
-
 The slice's ECO stage swaps cells for faster ones of the same outline only,
 and found nothing to swap in S11.

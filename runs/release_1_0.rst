@@ -266,6 +266,23 @@ pessimistic beyond the bound. ``make handoff_manifest RUN=R1`` listed 20
 files, 7 of them marked as estimates; it ran in the clone after commit 54dbd45,
 which changes only ``signoff/pending`` after b8873ed.
 
+The record of R1's figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release run may not write the record, so after R1 and with the pending rows
+of commit 54dbd45 (slack's row removed, rows for electrical and clocks),
+``signoff run signoff/vpu.toml -j 12 --record --out
+build/signoff_record/vpu`` judged R1's final top again (23:59 to 00:37 UTC)::
+
+   OPEN  electrical   7 of 13 items passed, 1105 s
+   PASS  slack        36 of 36 items passed, 1106 s
+   OPEN  clocks       14 of 16 items passed, 1620 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN vpu (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the release run's (setup +0.04 ps, hold +1.8 ps, 5,116.6
+um2 of cells, 121.8 mW), and ``runs/signoff.csv`` now holds them.
+
 The clock slew miss
 ~~~~~~~~~~~~~~~~~~~
 

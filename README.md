@@ -40,7 +40,10 @@ the stages built before it, as the record says.
   Open: `electrical` (4 slice input pins over 320 ps, up to 429.5 ps at
   `u_slice3/ctl_index[1]`), `clocks` (one leaf's five registers at 85.5 ps
   of clock slew at TT against 60 ps) and `record` (R1's figures moved from
-  T13's; a release run cannot write the record). The drop at peak (1.042%
+  T13's; a release run cannot write the record). A separate `signoff run
+  signoff/vpu.toml -j 12 --record` on R1's database then wrote R1's figures
+  to `runs/signoff.csv` and ended `SIGNOFF OPEN vpu (not signed off): 27
+  passed; open: clocks, electrical`, with slack passing (36 of 36 items). The drop at peak (1.042%
   and 1.025% against 2.0%), power, DRC, LVS, routing, crossings, rtl, levels
   and the port skew (45.29 ps against 45.45 ps) pass.
 - Own checks in R1, on the final netlists: `reset_x`, both scan shift
@@ -74,8 +77,6 @@ Open, each in `signoff/pending` with its figure and cause:
   three attempts.
 - The view readback of the top's Liberty views (no OCV in the views, one
   path in each clock-to-output arc).
-- The record of R1's top figures (`runs/signoff.csv`) is written by a
-  separate `signoff run --record`, as the release run may not write it.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
