@@ -88,7 +88,7 @@ the router's iteration 0 took 15.0 minutes (1,636 violations) and iteration 1
    nets routed again after the stop: 1
 
 The stage destroyed that net's wires and started the router again, from
-iteration 0. The trial was stopped by hand in that iteration, to free the
+iteration 0. The trial was stopped in that iteration, to free the
 cores for the release run. With the wires kept, each iteration covers the
 whole die and takes as long as the full reroute's, and a stop costs the
 iterations before it, so the full reroute stays the default.
