@@ -300,6 +300,7 @@ Flat timing's one miss is an output port: it counts the output budget of
 registers, a ``u_slice0`` register whose late arrival at SS is 540.4 ps, and
 reads -1.2 ps where the top's sign-off reads +13.2 ps. The guard of the
 sign-off ECO covers the slices' edges and the input ports' hold, not the
+output ports' setup.
 
 Run T14d: a guard at the output ports
 -------------------------------------
@@ -340,8 +341,6 @@ its clock Vt trim wrote summaries identical to R1's line for line (runtimes
 aside): the top's flow repeats R1 at 12 threads up to the clock Vt trim, so
 the databases that T14 to T14d started from are the ones that a clean run
 builds.
-
-output ports' setup.
 
 What this closes and what it does not
 -------------------------------------
