@@ -367,3 +367,14 @@ clock trim, the final stage's source), and it was held for 38 minutes in its
 routing stage while T14b's router ran. Its slice ended ``SIGNOFF PASS
 vpu_slice: 29 passed`` with ``--release``. At the time of writing its top was
 in the ECO stage.
+
+Clean run C2
+------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` from a fresh clone at
+4ee6f0e with an empty build (249 minutes). ``SIGNOFF PASS vpu_slice: 29
+passed`` and ``SIGNOFF PASS vpu: 30 passed`` (both with ``--release``; the
+top's record check against T14d's figures passed): setup +2.89 ps at SS, hold
++3.16 ps at FF, power 121.83 mW. Own checks: all pass but ``check_targets``
+(clock spread 120.2 ps against 50 ps, pending). The stage summaries of the
+sign-off ECO and the clock trim equal T14d's.
