@@ -17,9 +17,11 @@ empty build by S13 with the same figures, and again in the release run R1 with
 (commit 6049cfb, whose figures stand here): R1's databases, built from a clean checkout on the current RTL
 (commit 48731cc) with the power grid described here through the ECO stage and
 the clock Vt trim, taken through the sign-off ECO and the clock trim that
-follow it (run record The top's sign-off ECO). T14d is not a clean ``make
-signoff``, and the clock spread stays open (Open items), so
-the design is not signed off as a whole. Figures below that name R1 or T13
+follow it (run record The top's sign-off ECO). The clean run C2 (commit
+4ee6f0e, one ``make signoff`` from an empty build) signed off both levels
+with ``--release`` and repeated T14d's sign-off figures (setup +2.89 ps at
+SS, hold +3.155 ps at FF, 121.83 mW). The clock spread stays open (Open
+items), so the design is not signed off as a whole. Figures below that name R1 or T13
 were not read again in T14d unless a T14c or T14d figure stands beside them;
 each figure below names the run that
 measured it. Figures that rest on the SRAMs' typical-only, abstract views
@@ -801,8 +803,8 @@ Open items
 ----------
 
 Both levels pass the sign-off command, the slice in R1 and the top in T14c and T14d,
-but not yet in one clean ``make signoff``; these items stand open, each with
-its figure and run. R1's electrical and clock slew misses at the top are
+and both together in the clean ``make signoff`` of run C2; these items stand
+open, each with its figure and run. R1's electrical and clock slew misses at the top are
 closed in T14c, and flat timing across both levels passes in T14d (run
 record The top's sign-off ECO).
 
@@ -813,7 +815,7 @@ record The top's sign-off ECO).
      - Figure
      - Bearing on integration
    * - clock spread
-     - 120.2 ps at SS over the registers of both levels, against 50 ps (T14d;
+     - 120.2 ps at SS over the registers of both levels, against 50 ps (C2 and T14d;
        R1: 119.1 ps, T13: 99.0 ps). Three attempts have been made: the tree
        stage's leaf trim (T10), a trim in the ECO stage on T10's wires, and
        the clock Vt trim (T12, T13, R1)

@@ -347,14 +347,13 @@ What this closes and what it does not
 
 T14c is the first run that signs the top off, and T14d the first in which
 every own check passes but the clock spread: the slice by R1 (``--release``),
-the top by T14d (``--record``). Neither is the clean ``make signoff`` that
-closure asks for: the top's databases up to the clock Vt trim are R1's, from a
-clean clone at 7f43de5; the sign-off ECO ran at e85e34b and the clock trim at
-6049cfb on them, each in a clone whose unchanged scripts' dates were set
-back as described. A clean run of the whole flow (C1, below) was started and
-had not finished when this record was written. The clock spread (120.2 ps
-against 50 ps) stays open in ``signoff/pending``, and the view readback with
-it (not run again on T14d's views).
+the top by T14d (``--record``). Neither is a clean ``make signoff``: the top's
+databases up to the clock Vt trim are R1's, from a clean clone at 7f43de5;
+the sign-off ECO ran at e85e34b and the clock trim at 6049cfb on them, each in
+a clone whose unchanged scripts' dates were set back as described. The clean
+run C2 (below) is: one ``make signoff`` of the whole flow at 4ee6f0e from an
+empty build, which repeats T14d's figures. The clock spread (120.2 ps against
+50 ps) stays open in ``signoff/pending``, and the view readback with it.
 
 Clean run C1
 ------------
@@ -366,15 +365,88 @@ its top reached the stages that those commits changed (the sign-off ECO, the
 clock trim, the final stage's source), and it was held for 38 minutes in its
 routing stage while T14b's router ran. Its slice ended ``SIGNOFF PASS
 vpu_slice: 29 passed`` with ``--release``. At the time of writing its top was
-in the ECO stage.
+in the ECO stage. Its top's sign-off was never read, and
+the clean run C2 took its place.
 
 Clean run C2
 ------------
 
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` from a fresh clone at
-4ee6f0e with an empty build (249 minutes). ``SIGNOFF PASS vpu_slice: 29
-passed`` and ``SIGNOFF PASS vpu: 30 passed`` (both with ``--release``; the
-top's record check against T14d's figures passed): setup +2.89 ps at SS, hold
-+3.16 ps at FF, power 121.83 mW. Own checks: all pass but ``check_targets``
-(clock spread 120.2 ps against 50 ps, pending). The stage summaries of the
-sign-off ECO and the clock trim equal T14d's.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 TOP_THREADS=12
+NUM_THREADS=8`` from a fresh clone at 4ee6f0e with an empty build, on a
+15-core machine, 06:17 to 10:26 (249 minutes). No working tree change, no
+date set back, no stage run by hand: ``make`` built every stage of both levels
+from the RTL, ran the sign-off command on each level and then the own checks.
+
+The top's stages, from ``build/vpu/runtimes.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Seconds
+   * - synthesis
+     - 30
+   * - global placement
+     - 223
+   * - clock tree
+     - 303
+   * - routing
+     - 4,690
+   * - ECO
+     - 2,373
+   * - clock Vt trim
+     - 603
+   * - sign-off ECO
+     - 2,369
+   * - clock trim (port skew)
+     - 84
+   * - final
+     - 73
+
+The sign-off command's last lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_slice: 29 passed      (--release) setup +21.775 ps, hold +0.889 ps,
+                                          power 21.292 mW, die 10,664 um2, cell area 2,731.6 um2
+   SIGNOFF PASS vpu: 30 passed            (--release, the record check against T14d's
+                                          figures included; not applicable: frozen,
+                                          antenna, rebuilt, faults)
+                                          setup +2.89 ps (SS), hold +3.155 ps (FF),
+                                          power 121.83 mW, cell area 5,120.6 um2,
+                                          die 106,660 um2, wire 765,430 um,
+                                          timed endpoints 24,316, exceptions 9
+
+The sign-off ECO's summary (ties 12, clock sinks moved 2, repair cells 52,
+nets routed again 252 in two routing sessions, the second for the pin access
+of ``scan_en_tree_net_222``; hold -9.0 ps at FF before the clock trim) and
+the clock trim's (output setup 14.7 to 28.4 ps, hold -9.0 to +3.3 ps, port
+skew 45.91 to 38.46 ps, 95 cells made SLVT) equal T14d's line for line, and
+the slice's figures equal R1's: the flow repeats at its pinned thread counts.
+
+Own checks, run by ``make signoff`` after the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``reset_x``
+     - pass
+   * - ``scan_shift_slice``, ``scan_shift_top``
+     - pass
+   * - ``bist_netlist``
+     - pass, 18 macros
+   * - ``flat_timing``
+     - pass (func and shift, SS and FF)
+   * - ``ir_report``
+     - pass: slice VDD 0.386%, the top 1.042% at peak
+   * - ``check_targets``
+     - fail on the clock spread only: 120.2 ps over 11,330 registers at SS
+       (475.1 to 595.3 ps, mean 508.7 ps) against 50 ps
+
+``make signoff`` therefore exits with status 2 after both levels' SIGNOFF
+PASS: ``check_targets`` fails, and the clock spread stays in
+``signoff/pending`` with its figure and cause. ``make view_readback`` was
+started on C2's views after the run, and its result was not read before the
+machine was replaced; the view readback row keeps T14c's figures.
