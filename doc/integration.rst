@@ -757,15 +757,16 @@ limit (commit 7f43de5), R1 reads -12.4 ps there against the sign-off's
 
 The top's views were read back in a wrapper by OpenSTA and OpenROAD with
 ``make view_readback``, and each port's worst slack was compared with that of
-the final netlist and its parasitics. On R1's views, as on T10's and T13's, the check
-fails at SS, TT and FF, for two reasons. The views, written by
+the final netlist and its parasitics. On the views of the clean run C3, as on
+R1's, T10's, T13's and T14c's, the check fails at SS, TT and FF (958, 970 and
+942 items over the bound), for two reasons. The views, written by
 ``write_timing_model``, carry no OCV derate and keep only the longest path in
 a clock-to-output arc, so input checks and output hold read optimistic. The
 port delays, which the block's own constraints count from the reference
 register, count from the clock port at the boundary, so the clock-path credit
 that an output path shares with that register is lost and output setup reads
 pessimistic. The differences below are the view's slack less the netlist's,
-so a positive figure is optimistic (R1).
+so a positive figure is optimistic (C3; R1's differ by at most 0.9 ps).
 
 .. list-table::
    :header-rows: 1
@@ -774,20 +775,20 @@ so a positive figure is optimistic (R1).
      - Setup (ps)
      - Hold (ps)
    * - SS
-     - -57.6 to +45.3
-     - -74.8 to +147.5
+     - -57.8 to +45.4
+     - -74.9 to +146.6
    * - TT
-     - -43.2 to +33.1
-     - -52.6 to +120.0
+     - -43.6 to +33.1
+     - -52.9 to +119.5
    * - FF
-     - -34.9 to +25.8
-     - -40.7 to +111.8
+     - -35.0 to +25.8
+     - -40.9 to +111.6
 
-At SS the inputs read up to 45.3 ps optimistic in setup (``m_axis_tready``),
-and the hold of the stream outputs up to 147.5 ps (``m_axis_tdata[32]``),
+At SS the inputs read up to 45.4 ps optimistic in setup (``m_axis_tready``),
+and the hold of the stream outputs up to 146.6 ps (``m_axis_tdata[32]``),
 since they leave two output registers through a select whose shorter path the
-view drops. The scan outputs read pessimistic, up to 57.6 ps in setup
-(``scan_out[9]``) and 74.8 ps in hold (``scan_out[5]``). A chip-level analysis
+view drops. The scan outputs read pessimistic, up to 57.8 ps in setup
+(``scan_out[11]``) and 74.9 ps in hold (``scan_out[4]``). A chip-level analysis
 that reads the views must move the port delays to the clock port in the same
 way. The reference register's late arrival is added to the maximum input
 delays and taken from the minimum output delays, and its early arrival serves
@@ -821,7 +822,7 @@ record The top's sign-off ECO).
        the clock Vt trim (T12, T13, R1)
      - the insertion delay is the top registers' mean (see Clocks)
    * - hand-off views
-     - ``make view_readback`` fails on T14c's views at SS, TT and FF (see
+     - ``make view_readback`` fails on C3's views at SS, TT and FF (see
        Hand-off views)
      - port timing read from the views needs the corrections given there
 

@@ -406,6 +406,28 @@ decided something are linked in the last column.
      - 0
      - 5,121
      - :doc:`top_signoff_eco`
+   * - C3
+     - ``vpu_slice``
+     - b7045f2 (flow and RTL of 4ee6f0e), clean clone, empty build, new machine
+     - ``make signoff``: sign-off with ``--release``: PASS, 29 checks
+     - +21.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,732
+     - :doc:`top_signoff_eco`
+   * - C3
+     - ``vpu``
+     - b7045f2 (flow and RTL of 4ee6f0e), clean clone, empty build, new machine
+     - ``make signoff`` and ``make view_readback``: sign-off with ``--release``: PASS, 30 checks; own checks all pass but the clock spread; view readback fails (pending)
+     - +2.89
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 5,121
+     - :doc:`top_signoff_eco`
    * - F1
      - both
      - 961cfb3

@@ -352,7 +352,8 @@ databases up to the clock Vt trim are R1's, from a clean clone at 7f43de5;
 the sign-off ECO ran at e85e34b and the clock trim at 6049cfb on them, each in
 a clone whose unchanged scripts' dates were set back as described. The clean
 run C2 (below) is: one ``make signoff`` of the whole flow at 4ee6f0e from an
-empty build, which repeats T14d's figures. The clock spread (120.2 ps against
+empty build, which repeats T14d's figures, and C3 repeated C2 on another
+machine. The clock spread (120.2 ps against
 50 ps) stays open in ``signoff/pending``, and the view readback with it.
 
 Clean run C1
@@ -449,4 +450,49 @@ Own checks, run by ``make signoff`` after the sign-off command:
 PASS: ``check_targets`` fails, and the clock spread stays in
 ``signoff/pending`` with its figure and cause. ``make view_readback`` was
 started on C2's views after the run, and its result was not read before the
-machine was replaced; the view readback row keeps T14c's figures.
+machine was replaced; C3 read it on the same views (below).
+
+Clean run C3
+------------
+
+The same ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+TOP_THREADS=12 NUM_THREADS=8``, from a fresh clone at b7045f2 (the flow and
+RTL of 4ee6f0e; only run records changed since) with an empty build, on a
+newly set-up 15-core machine, 14:34 to 18:43 (249 minutes), followed by
+``make view_readback NUM_THREADS=3`` (2.5 minutes).
+
+Its figures equal C2's: ``SIGNOFF PASS vpu_slice: 29 passed`` (setup
++21.775 ps, hold +0.889 ps, 21.292 mW) and ``SIGNOFF PASS vpu: 30 passed``
+(setup +2.89 ps, hold +3.155 ps, 121.83 mW, cell area 5,120.6 um2, 24,316
+timed endpoints, 9 exceptions), both with ``--release``; the sign-off ECO's
+and the clock trim's summaries equal C2's and T14d's line for line. Stage
+times differ from C2's (routing 4,030 s, ECO 2,752 s, clock Vt trim 782 s,
+sign-off ECO 2,707 s), the results do not. The layout picture that ``make
+handoff`` drew is byte for byte T14d's (``runs/img/vpu_layout.png``).
+
+Own checks, as read from ``build/signoff_summary/``:
+
+.. code-block:: text
+
+   reset_x            RESET_X PASS: rtl
+   scan_shift_slice   SCAN_SHIFT PASS: 2 chains, 4332 edges
+   scan_shift_top     SCAN_SHIFT PASS: 14 chains, 4512 edges
+   bist_netlist       BIST_NETLIST PASS: 18 macros, started by pin and by ring command
+   flat_timing        FLAT PASS func SS  setup WNS 2.9 ps, hold WNS 2.8 ps
+                      FLAT PASS func FF  setup WNS 167.9 ps, hold WNS 3.2 ps
+                      FLAT PASS shift SS hold WNS 2.8 ps; shift FF hold WNS 3.2 ps
+   ir_report          IR PASS: worst VDD 1.707% at 1.25 times peak (u_slice1: top 0.980%
+                      plus slice 0.386%), VSS 1.599% (u_slice2); the top alone 1.303%, 1.281%
+   check_targets      FAIL  clock spread 120.2 ps over the 11330 registers of both levels
+                      at SS, 475.1 to 595.3 ps, mean 508.7 ps, target at most 50.0 ps
+                      (every other target of both levels passes)
+
+``make signoff`` exits with status 2 on ``check_targets``, as in C2.
+
+The view readback, read here for the first time on the views of a clean run,
+fails as on T14c's views with the same counts over the bound (958 at SS, 942
+at FF, 970 at TT) and the same worst differences: inputs 45.4 ps optimistic in
+setup (``m_axis_tready``) and 50.8 ps in hold (``s_axis_tdata[112]``),
+output hold 146.6 ps optimistic (``m_axis_tdata[32]``) and 53.1 ps
+pessimistic (``ring_out_data[23]``), at SS. OpenSTA and OpenROAD read every
+one of the 365 ports alike. It stays in ``signoff/pending``.

@@ -11,7 +11,7 @@ loads the program and the lookup table. It is built in ASAP7 at 1.1 GHz as the
 top `vpu`, which holds four identical hardened slices `vpu_slice` and 18 SRAM
 macros in all.
 
-![the final top of run T14d with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout.png)
+![the final top of runs T14d and C3 (the same picture) with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -23,7 +23,10 @@ review findings with their tests in `doc/design_review.rst`.
 C2, from a fresh clone at commit 4ee6f0e with an empty build, built every
 stage of both levels from the RTL and ended `SIGNOFF PASS vpu_slice: 29
 passed` and `SIGNOFF PASS vpu: 30 passed`, both with `--release`
-(`runs/top_signoff_eco.rst`, section Clean run C2). The design is **not
+(`runs/top_signoff_eco.rst`, section Clean run C2). Run C3 repeated it at
+commit b7045f2 (the same flow and RTL) on a newly set-up machine with equal
+figures, and the view readback and the own checks' figures were read on its
+views and netlists. The design is **not
 signed off** as a whole: the own check `check_targets` fails on the
 register clock spread over both levels (120.2 ps at SS against 50 ps), so
 `make signoff` ends with status 2, and the view readback of the top's
@@ -31,13 +34,13 @@ Liberty views stays open. Both stand in `signoff/pending` with their figures
 and causes.
 
 Release 1.0 is commit b8873ed, tagged `v1.0`, from run R1
-(`runs/release_1_0.rst`). The top's sign-off figures below are C2's; T14d
-(commit 6049cfb, on R1's databases) gave the same figures first and is named
-where C2's own reports were not read for a figure.
+(`runs/release_1_0.rst`). The sign-off figures below are C2's, and C3's are
+equal; T14d (commit 6049cfb, on R1's databases) gave them first and is named
+where neither clean run's reports were read for a figure.
 
 - Top, C2: setup +2.89 ps at SS, hold +3.155 ps at FF, every port check met;
   power 121.83 mW, cell area 5,120.6 um2, die 106,660 um2, 24,316 timed
-  endpoints and 9 exceptions. In T14d, with the same figures: `electrical`
+  endpoints and 9 exceptions. In C3, with the same figures: `electrical`
   passes (worst slew 314.9 ps against 320 ps), `clocks` passes (clock slew
   33.0 ps at TT against 60 ps, port skew 38.46 ps against 45.45 ps); DRC,
   LVS, routing, drop (1.042% against 2.0% at peak), crossings, gate-level
@@ -48,22 +51,22 @@ where C2's own reports were not read for a figure.
   12 ps more hold at the input ports' registers, and routing of only the
   changed nets) and a clock trim (SLVT on the worst output port paths under a
   16 ps guard, then leaf buffer Vt swaps for hold and port skew). C2's
-  summaries of both stages equal T14d's line for line.
+  and C3's summaries of both stages equal T14d's line for line.
 - Slice, C2: `SIGNOFF PASS vpu_slice: 29 passed` under `--release` (setup
   +21.8 ps, hold +0.9 ps, 21.29 mW, die 10,664 um2), the same figures as R1.
 - Own checks in C2, on its final netlists: `reset_x`, both scan shift
   simulations, `bist_netlist` (18 macros), `flat_timing` (func and shift, SS
   and FF) and `ir_report` pass; `check_targets` fails on the clock spread
-  only (120.2 ps over 11,330 registers, 475.1 to 595.3 ps). The detailed
-  figures of the flat timing (setup +2.9 ps at SS, hold +2.8 ps at SS and
-  +3.2 ps at FF), of the scan chains (the top's 14, 4,512 edges; the
-  slice's 2, 4,332 edges) and of `ir_report` (1.707% worst at 1.25 times
-  peak, against 3%) were read in T14d.
+  only (120.2 ps over 11,330 registers, 475.1 to 595.3 ps). In C3, with the
+  same results: flat timing setup +2.9 ps at SS, hold +2.8 ps at SS and
+  +3.2 ps at FF; the top's 14 chains (4,512 edges) and the slice's 2
+  (4,332 edges); `ir_report` 1.707% worst at 1.25 times peak, against 3%.
 - Function: the bench, coverage, mutants and gate-level simulation pass at
   both levels (C2's sign-off; mutants 86.7% of all at both levels, 80% and
   100% of control, read in T14d and R1).
 - CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-  22cbede; the commits after it change run records and documents only.
+  11355e1; the commits after it change run records, documents and the
+  pending reasons only.
 
 Closed: one clean `make signoff` with both levels' sign-off passing (C2);
 the top's sign-off (electrical, clocks, slack, power and drop); flat timing
@@ -74,25 +77,27 @@ netlists.
 Open (in `signoff/pending` with their figures and causes):
 
 - The register clock spread over both levels, 120.2 ps at SS against 50 ps,
-  after three attempts (C2, T14d).
+  after three attempts (C2, C3, T14d).
 - The view readback of the top's Liberty views (no OCV in the views, one
-  path in each clock-to-output arc; read on T14c's views).
+  path in each clock-to-output arc; 958, 942 and 970 items over the bound
+  at SS, FF and TT on C3's views, as on T14c's).
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
 closed with the reset (7b083ee), the registers that the rtl check could not
 match (6fc1e1f), and the output FIFO's two output registers (48731cc).
 
-The table's figures come from the clean run C2 (commit 4ee6f0e, RTL of
-48731cc), from run T14d (commit 6049cfb), which gave the same sign-off
-figures on R1's databases, for the figures not read again in C2, and from
-the release run R1 (commit b8873ed) for the slice, as each row names.
+The table's figures come from the clean runs C2 (commit 4ee6f0e, RTL of
+48731cc) and C3 (commit b7045f2, the same flow and RTL), from run T14d
+(commit 6049cfb), which gave the same sign-off figures on R1's databases,
+and from the release run R1 (commit b8873ed) for the slice, as each row
+names.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice signed off: setup +21.8 ps (SS, C2 and R1); top signed off: +2.89 ps at SS, TT and FF met (C2, T14d); flat across both levels passes (C2), +2.9 ps at SS (T14d) | C2, T14d, R1 |
-| hold at SS and FF, 8 ps uncertainty | slice +0.9 ps (FF, C2 and R1); top met at SS, TT and FF (+3.155 ps at FF, C2 and T14d); flat passes in func and shift (C2), +2.8 ps (SS), +3.2 ps (FF) (T14d) | C2, T14d, R1 |
-| scan shift mode at 100 MHz | both levels' shift mode met in sign-off (C2); every chain shifts in simulation on the final netlists (C2): the top's 14 chains (4,512 edges) and the slice's 2 (4,332 edges) (T14d) | C2, T14d |
+| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice signed off: setup +21.8 ps (SS, C2 and R1); top signed off: +2.89 ps at SS, TT and FF met (C2, T14d); flat across both levels +2.9 ps at SS (C2 passes, C3 read) | C2, C3, T14d, R1 |
+| hold at SS and FF, 8 ps uncertainty | slice +0.9 ps (FF, C2 and R1); top met at SS, TT and FF (+3.155 ps at FF, C2 and T14d); flat +2.8 ps (SS), +3.2 ps (FF) in func and shift (C2 passes, C3 read) | C2, C3, T14d, R1 |
+| scan shift mode at 100 MHz | both levels' shift mode met in sign-off; every chain shifts in simulation on the final netlists: the top's 14 chains (4,512 edges) and the slice's 2 (4,332 edges) | C2, C3 |
 | `cmul_cycles` at most 270 | 268 | R1 |
 | `add8_cycles` at most 526 | 524 | R1 |
 | `lookup_cycles` at most 526 | 524 | R1 |
@@ -103,11 +108,11 @@ the release run R1 (commit b8873ed) for the slice, as each row names.
 | top 2.5:1, die at most 107,000 um2 | 516.40 x 206.55 um, 106,663 um2 | R1 |
 | channels at most 12 um | 11.66 um | R1 |
 | register clock spread over both levels about 50 ps at SS | open: 120.2 ps over 11,330 registers (475.1 to 595.3 ps, C2 and T14d); the top's registers 112.6 ps, each slice's 40.4 ps (T14d) | C2, T14d |
-| BIST over all 18 macros on the final netlists | passes (C2), started by pin and by ring command (T14d) | C2, T14d |
+| BIST over all 18 macros on the final netlists | passes, started by pin and by ring command | C2, C3 |
 | SLVT at most 35% of cells | slice 7.8% (R1); top 10.1% (T14d) | T14d, R1 |
 | slice M1 to M6, top M1 to M7, M8 and M9 power only | slice routed on M2 to M6 (R1), top on M2 to M7 (T14d), each with no router violations | T14d, R1 |
-| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (C2; 2.70 mV, R1); top 1.042% (VDD, C2; 7.3 mV) and 1.025% (VSS, T14d), at 121.8 mW on the workload at the signed-off periods | C2, T14d, R1 |
-| IR drop 3% per rail at 1.25 times peak | worst VDD 1.707% at `u_slice1` (the top's 0.980% there plus the slice's 0.386%, times 1.25), VSS 1.599% at `u_slice2`; the top alone 1.303% and 1.281% | T14d |
+| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (C2; 2.70 mV, R1); top 1.042% (VDD, C2; 7.3 mV) and 1.025% (VSS, C3), at 121.8 mW on the workload at the signed-off periods | C2, T14d, R1 |
+| IR drop 3% per rail at 1.25 times peak | worst VDD 1.707% at `u_slice1` (the top's 0.980% there plus the slice's 0.386%, times 1.25), VSS 1.599% at `u_slice2`; the top alone 1.303% and 1.281% | C3, T14d |
 | bumps alternating VDD and VSS on a 50 um array | 40 bumps, 10 by 4 at 50 um, alternating, written by `make bump_map` | R1 |
 | coverage 90% of lines and branches | slice 100% and 100% (R1); top 99.4% and 98.2% (T14d) | T14d, R1 |
 | mutants 85% of all, 70% of control | slice 86.7% and 80% (R1); top 86.7% and 100% (T14d) | T14d, R1 |
