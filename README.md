@@ -65,8 +65,7 @@ where neither clean run's reports were read for a figure.
   both levels (C2's sign-off; mutants 86.7% of all at both levels, 80% and
   100% of control, read in T14d and R1).
 - CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-  11355e1; the commits after it change run records, documents and the
-  pending reasons only.
+  f64548e; the commit after it changes this line only.
 
 Closed: one clean `make signoff` with both levels' sign-off passing (C2);
 the top's sign-off (electrical, clocks, slack, power and drop); flat timing
