@@ -74,7 +74,7 @@
       "+test=stalls +seed=3",
       "+test=ring",
       "+test=resets",
-      "+test=bist"
+      "+test=bist +stuck_row=150 +stuck_bit=93 +stuck_value=0 +stuck_from_ns=10000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,8 +58,8 @@ def references(commands):
 
 
 # port delays against the clock port: an input's arrival and an output's required time move by the
-# reference register's clock arrival, late for the setup side of an input and the hold side of an
-# output, early for the other two, as the full netlist's analysis takes them
+# reference register's clock arrival, late on the setup side and early on the hold side, as OpenSTA
+# takes a reference pin's arrival in the path's own sense and gives it no reconvergence credit
 def boundary_sdc(commands, arrivals):
     kept = []
     left_out = {}
@@ -74,7 +74,7 @@ def boundary_sdc(commands, arrivals):
             if pin not in arrivals:
                 raise Failed(f"no clock arrival for reference pin {pin}")
             early, late = arrivals[pin]
-            arrival = late if (kind == "input") == (side == "max") else early
+            arrival = late if side == "max" else early
             delay = float(delay) + arrival if kind == "input" else float(delay) - arrival
             kept.append(f"set_{kind}_delay {delay:.4f} -clock [get_clocks {{{clock}}}] -{side} -add_delay {ports}")
             continue

@@ -1852,18 +1852,23 @@ module vpu_tb;
   endtask
 
   // memory BIST
-  task automatic wait_bist_done(string what);
+  task automatic wait_bist_done(string what, logic [17:0] fail_map = '0);
     longint unsigned start;
     start = clk_count;
-    while (!mbist_done && clk_count - start < 100000)
+    while (!mbist_done && clk_count - start < 100000) begin
+      if (mbist_fail)
+        error($sformatf("%s: mbist_fail is high before mbist_done", what));
       @(posedge clk);
+    end
     bist_window = 1'b0;
     if (!mbist_done)
       error($sformatf("%s: mbist_done did not rise within 100000 cycles", what));
-    if (mbist_fail)
+    if (mbist_fail && fail_map == '0)
       error($sformatf("%s: mbist_fail is high", what));
-    status_expect(STATUS_HALTED | STATUS_BIST_DONE, what);
-    ring_expect(REG_BIST_FAIL, 32'h0, what);
+    if (!mbist_fail && fail_map != '0)
+      error($sformatf("%s: mbist_fail is low", what));
+    status_expect(STATUS_HALTED | STATUS_BIST_DONE | (fail_map != '0 ? STATUS_BIST_FAIL : 32'h0), what);
+    ring_expect(REG_BIST_FAIL, 32'(fail_map), what);
   endtask
 
   task automatic bist_pin_pulse();
@@ -1969,11 +1974,35 @@ module vpu_tb;
     end_check(errors_before);
   endtask
 
+  // the program memory's model sticks one read bit from +stuck_from_ns on, so this
+  // check comes last and first waits for that time
+  task automatic bist_finds_stuck_bit();
+    int unsigned errors_before;
+    int unsigned stuck_from_ns;
+    if (!$value$plusargs("stuck_from_ns=%d", stuck_from_ns))
+      return;
+    errors_before = all_errors();
+    begin_check("BIST finds a stuck bit in the program memory");
+    if ($realtime >= stuck_from_ns)
+      error($sformatf("the checks before ran past %0d ns, where the bit sticks", stuck_from_ns));
+    while ($realtime < stuck_from_ns)
+      @(posedge clk);
+    bist_pin_pulse();
+    bist_window = 1'b1;
+    wait_bist_done("BIST with a stuck bit", 18'h1_0000);
+    repeat (20)
+      @(posedge clk);
+    if (!mbist_done || !mbist_fail)
+      error($sformatf("mbist_done %b and mbist_fail %b did not hold", mbist_done, mbist_fail));
+    end_check(errors_before);
+  endtask
+
   task automatic run_bist();
     bist_runs();
     bist_refused();
     run_case("smoke");
     run_case("op_lookup");
+    bist_finds_stuck_bit();
   endtask
 
   int unsigned watchdog_us = 200;
