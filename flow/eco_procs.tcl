@@ -302,17 +302,3 @@ proc clk_uncertainty {kind} {
   return $value
 }
 
-# the clock pins at the slices' edges: the slices' own, for the paths into them, and the
-# reduction tree's registers, for the paths out of them
-proc slice_edge_clock_pins {block} {
-  set pins [get_pins u_slice*/clk]
-  foreach inst [$block getInsts] {
-    if {[string match u_reduce/* [$inst getName]] && [[$inst getMaster] isSequential]} {
-      lappend pins [sta_pin [$inst findITerm CLK]]
-    }
-  }
-  if {[llength $pins] < 5} {
-    error "the slices' edges give [llength $pins] clock pins"
-  }
-  return $pins
-}

@@ -92,11 +92,6 @@ proc vt_step {master direction} {
   return [expr {$other eq "NULL" ? "" : $other}]
 }
 
-# the sign-off ECO's setup guard at the slices' edges stays on while the trim judges a swap, so
-# that a later launch or an earlier capture does not spend the room kept there for the slices'
-# views (the guard of signoff_eco_top.tcl)
-set slice_edge_setup_guard 15
-set_clock_uncertainty -setup [expr {[clk_uncertainty setup] + $slice_edge_setup_guard}] [slice_edge_clock_pins $block]
 
 # setup paths that a swap broke are mended by Vt swaps to SLVT along them, which keep every
 # footprint; returns the cells swapped, with their former masters
@@ -327,7 +322,6 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 lassign [port_skew $arrivals $port_pins] after_skew after_pin mean
-set_clock_uncertainty -setup [clk_uncertainty setup] [slice_edge_clock_pins $block]
 step_done trim
 write_db $out/6_port_skew.odb
 step_done write

@@ -8,15 +8,17 @@
 #  - one clock leaf, clknet_leaf_75_clk_regs, whose registers lie within 22 by 7 um of its
 #    buffer but whose route runs 30 um down to y = 12 um on M3 and M5 and back (85.5 ps of slew
 #    at TT against 60 ps);
-#  - flat timing across both levels reads the slices' edges worse than their views do: the
-#    stream's write data into u_slice3 13.0 ps worse (-12.4 ps flat, +0.6 ps on the view) and the
-#    reduction outputs into u_reduce 6.3 ps worse; and it counts the input ports' budgets from
-#    the register at the mean arrival of both levels' registers, 11.6 ps earlier than the top
-#    alone (hold -8.0 ps flat at s_axis_tdata[39], +3.7 ps at the top).
+#  - flat timing across both levels counts the input ports' budgets from the register at the
+#    mean arrival of both levels' registers, 11.6 ps earlier than the top alone (hold -8.0 ps
+#    flat at s_axis_tdata[39], +3.7 ps at the top).
+# R1's flat timing also read the slices' edges up to 13 ps worse than their views did, which a
+# 15 ps setup guard at those edges covered here until the views carried the derates and the clock
+# pin's slew; on C3's database the derated views read every slice's edge within 2 ps of flat
+# timing (setup at SS, hold at FF), so the guard is gone.
 # The stage gives each slice pin on a tie net a tie cell of its own beside the pin, routes again
 # every clock net whose wire is far longer than its pins' span, repairs slew and capacitance
-# with a margin, repairs setup with a guard band on the checks at the slices' edges and hold at
-# the ports with a margin that covers the flat reading, and routes only what changed.
+# with a margin, repairs setup, and hold at the ports with a margin that covers the flat reading,
+# and routes only what changed.
 set ::clock_tree_built 1
 set multi_corner 1
 set source_stage 6_clock_vt
@@ -38,7 +40,6 @@ set_dont_use $dont_use_cells
 step_done load
 
 # guard bands and margins of this stage, in ps
-set slice_edge_setup_guard 15
 # flat timing counts the ports' budgets from a register 11.6 ps earlier at SS than the top
 # alone (run R1), so the input ports' registers get that much more hold
 set flat_port_hold_shift 12
@@ -251,15 +252,7 @@ step_done clock_detours
 repair_design_with_scan_enable -slew_margin $repair_margin_percent -cap_margin $repair_margin_percent
 step_done repair_design
 
-# setup with a guard band on the checks at the slices' edges: the slices' clock pins, for the
-# paths into them, and the reduction tree's registers, for the paths out of them. A clock pin's
-# uncertainty takes the place of its clock's, so the guard is added to the clock's own
-set clock_setup_uncertainty [clk_uncertainty setup]
-set guarded_pins [slice_edge_clock_pins $block]
-set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $slice_edge_setup_guard}] $guarded_pins
-puts "setup guard of $slice_edge_setup_guard ps on [llength $guarded_pins] clock pins"
 repair_timing -setup -setup_margin $eco_setup_margin
-set_clock_uncertainty -setup $clock_setup_uncertainty $guarded_pins
 step_done repair_setup
 
 # hold at the registers behind the input ports whose hold slack at SS is within the flat
