@@ -211,6 +211,96 @@ foreach clock_slew $clock_slews {
   lappend models $row
 }
 
+# The model drives each input by an ideal ramp at the pin, but the reader drives the pin with a
+# cell into the pin's capacitance alone, while the netlist's driver sees the wire behind the pin:
+# on C3's top the stream inputs' first buffers, 30 um of wire inside, read hold 15 to 34 ps better
+# on the view. Each check table is therefore anchored at the constraints' driving cell: at the slew
+# that the cell gives into the pin's capacitance, the check is the netlist's, driven by that cell,
+# less or more the delay that the reader adds for the cell.
+set ports_sdc [file join [file dirname $::env(SDC_FILE)] ${level}_ports.sdc]
+set stream [open $ports_sdc r]
+set ports_text [read $stream]
+close $stream
+if {![regexp {set_driving_cell -lib_cell (\S+) -pin (\S+)} $ports_text -> driving_cell driving_pin]} {
+  error "$ports_sdc sets no driving cell"
+}
+set_driving_cell -lib_cell $driving_cell -pin $driving_pin -input_transition_rise 0 -input_transition_fall 0 $data_inputs
+set anchors {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_inputs
+  lappend anchors [input_slacks $timed_inputs]
+}
+set clock_period {}
+foreach clock [all_clocks] {
+  dict set clock_period [get_name $clock] [get_property $clock period]
+}
+
+# the delay and slew that the reader gives the driving cell into each input pin's capacitance and
+# any load that the constraints put on the port (m_axis_tready has the stream outputs' 10 fF)
+proc reader_drive {model cell pin corner} {
+  set capacitance {}
+  set name ""
+  foreach line $model {
+    if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> kind name] && $kind eq "bus"} {
+      set name ""
+    }
+    if {[regexp {^\s*capacitance : ([-0-9.eE]+);} $line -> value] && [dict exists $::timed_names $name]
+        && ![dict exists $capacitance $name]} {
+      set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $name] max]]
+      dict set capacitance $name [expr {$value + $load}]
+    }
+  }
+  set folder [file dirname $::view]
+  set ports [list a unloaded]
+  set cells [list "  $cell unloaded_driver (.A(a), .$pin\(unloaded));"]
+  set loads [list "set_load 0 \[get_ports unloaded\]"]
+  set index 0
+  dict for {name value} $capacitance {
+    lappend ports load$index
+    lappend cells "  $cell driver$index (.A(a), .$pin\(load$index));"
+    lappend loads "set_load $value \[get_ports load$index\]"
+    incr index
+  }
+  set stream [open $folder/drive_$corner.v w]
+  puts $stream "module drive ([join $ports {, }]);\n  input a;\n  output [join [lrange $ports 1 end] {, }];"
+  puts $stream "[join $cells \n]\nendmodule"
+  close $stream
+  set stream [open $folder/drive_$corner.tcl w]
+  puts $stream "foreach lib {[cell_libs $corner]} { read_liberty \$lib }"
+  puts $stream "read_verilog $folder/drive_$corner.v\nlink_design drive\n[join $loads \n]"
+  # properties read before the first timing update crash sta
+  puts $stream "set_input_transition 0 \[get_ports a\]\nsta::find_timing_cmd 1"
+  puts $stream "foreach driver \[get_cells *\] {"
+  puts $stream "  set out \[get_pins \[get_name \$driver\]/$pin\]"
+  puts $stream "  puts \"drive \[get_name \$driver\] \[get_property \$out arrival_max_rise\] \[get_property \$out arrival_max_fall\] \[get_property \$out slew_max_rise\] \[get_property \$out slew_max_fall\]\""
+  puts $stream "}"
+  close $stream
+  set text [exec sta -no_init -exit $folder/drive_$corner.tcl 2>@1]
+  file delete $folder/drive_$corner.v $folder/drive_$corner.tcl
+  set measured {}
+  foreach {- driver rise fall rise_slew fall_slew} [regexp -all -inline -line {^drive (\S+) (\S+) (\S+) (\S+) (\S+)$} $text] {
+    dict set measured $driver [list $rise $fall $rise_slew $fall_slew]
+  }
+  if {![dict exists $measured unloaded_driver] || [dict size $measured] != [dict size $capacitance] + 1} {
+    error "the drive session measured [dict size $measured] of [expr {[dict size $capacitance] + 1}] drivers: [string range $text end-400 end]"
+  }
+  lassign [dict get $measured unloaded_driver] rise_unloaded fall_unloaded
+  set drive {}
+  set index 0
+  dict for {name value} $capacitance {
+    lassign [dict get $measured driver$index] rise fall rise_slew fall_slew
+    dict set drive $name rise [list [expr {$rise - $rise_unloaded}] $rise_slew]
+    dict set drive $name fall [list [expr {$fall - $fall_unloaded}] $fall_slew]
+    incr index
+  }
+  return $drive
+}
+set timed_names {}
+foreach port $timed_inputs {
+  dict set timed_names [get_full_name $port] 1
+}
+set drive [reader_drive [lindex $models 0 0] $driving_cell $driving_pin $corner]
+
 set base [lindex $models 0 0]
 set form_of_line {}
 foreach line $base {
@@ -268,7 +358,8 @@ set checks 0
 set limited_pins 0
 set early_arcs 0
 array set unshifted {setup 0 hold 0 late 0}
-array set largest {setup 0.0 hold 0.0 late 0.0 early 0.0}
+array set largest {setup 0.0 hold 0.0 late 0.0 early 0.0 anchor 0.0}
+set unanchored 0
 set template_written 0
 for {set i 0} {$i < [llength $base]} {incr i} {
   set line [lindex $base $i]
@@ -338,11 +429,11 @@ for {set i 0} {$i < [llength $base]} {incr i} {
         continue
       }
       if {[regexp {^(\s*)values\(} $text -> indent]} {
-        set rows {}
         set moved 1
-        for {set slew_index 0} {$slew_index < [llength $input_slews]} {incr slew_index} {
-          set values {}
-          for {set clock_index_i 0} {$clock_index_i < [llength $clock_slews]} {incr clock_index_i} {
+        set columns {}
+        for {set clock_index_i 0} {$clock_index_i < [llength $clock_slews]} {incr clock_index_i} {
+          set column {}
+          for {set slew_index 0} {$slew_index < [llength $input_slews]} {incr slew_index} {
             set value [model_value $clock_index_i $slew_index $row]
             if {[llength $value] != 1} {
               error "a check's value is no scalar at line [expr {$row + 1}]"
@@ -352,9 +443,29 @@ for {set i 0} {$i < [llength $base]} {incr i} {
               set moved 0
               set shift 0.0
             }
-            lappend values [format %.5f [expr {$value + $shift}]]
+            lappend column [expr {$value + $shift}]
           }
-          lappend rows [join $values ", "]
+          set anchor [lindex $anchors $clock_index_i]
+          set side [expr {$check eq "setup" ? "max" : "min"}]
+          if {[dict exists $anchor $pin $side $edge] && [dict exists $drive $pin $edge]} {
+            lassign [dict get $drive $pin $edge] reader_delay reader_slew
+            set slack [dict get $anchor $pin $side $edge]
+            if {$check eq "setup"} {
+              set target [expr {[dict get $clock_period [dict get $relations $pin]] - $slack - $reader_delay}]
+            } else {
+              set target [expr {-$slack + $reader_delay}]
+            }
+            set move [expr {$target - [interpolate $input_slews $column $reader_slew]}]
+            set largest(anchor) [expr {max($largest(anchor), abs($move))}]
+            set column [lmap value $column {expr {$value + $move}}]
+          } else {
+            incr unanchored
+          }
+          lappend columns $column
+        }
+        set rows {}
+        for {set slew_index 0} {$slew_index < [llength $input_slews]} {incr slew_index} {
+          lappend rows [join [lmap column $columns {format %.5f [lindex $column $slew_index]}] ", "]
         }
         if {!$moved} {
           incr unshifted($check)
@@ -434,5 +545,5 @@ puts -nonewline $stream [join $merged "\n"]
 close $stream
 puts [format "view %s: %d checks over input slews of %s ps and clock slews of %s ps, %d input pins limited to %s ps, %d outputs with an early arc" \
   $view $checks $data_index $clock_index $limited_pins $pin_slew_limit $early_arcs]
-puts [format "largest shifts: setup %.1f, hold %.1f, late %.1f, early %.1f ps; checks left unshifted: setup %d, hold %d" \
-  $largest(setup) $largest(hold) $largest(late) $largest(early) $unshifted(setup) $unshifted(hold)]
+puts [format "largest shifts: setup %.1f, hold %.1f, late %.1f, early %.1f, driver anchor %.1f ps; checks left unshifted: setup %d, hold %d; columns left unanchored: %d" \
+  $largest(setup) $largest(hold) $largest(late) $largest(early) $largest(anchor) $unshifted(setup) $unshifted(hold) $unanchored]

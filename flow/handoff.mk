@@ -23,21 +23,34 @@ layout_picture: $(LAYOUT_PICTURE)
 $(LAYOUT_PICTURE): $(TOP_DIR)/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@
 
-# the top's views read back in a wrapper by OpenSTA and OpenROAD, port by port against the final netlist
+# each level's views read back in a wrapper by OpenSTA and OpenROAD, port by port against its final
+# netlist; both levels are read before the target fails
 VIEW_READBACK_DIR ?= $(TOP_DIR)/view_readback
+SLICE_VIEW_READBACK_DIR ?= $(SLICE_DIR)/view_readback
 VIEW_CORNERS ?= SS FF TT
 
 view_readback:
-	$(PYTHON) scripts/view_readback.py --top-dir $(TOP_DIR) --slice-dir $(SLICE_DIR) --out $(VIEW_READBACK_DIR) \
-	  --corners $(VIEW_CORNERS) --threads $(NUM_THREADS)
+	@status=0; \
+	$(PYTHON) scripts/view_readback.py --level-dir $(SLICE_DIR) --cell vpu_slice --out $(SLICE_VIEW_READBACK_DIR) \
+	  --corners $(VIEW_CORNERS) --threads $(NUM_THREADS) || status=1; \
+	$(PYTHON) scripts/view_readback.py --level-dir $(TOP_DIR) --slice-dir $(SLICE_DIR) --out $(VIEW_READBACK_DIR) \
+	  --corners $(VIEW_CORNERS) --threads $(NUM_THREADS) || status=1; \
+	exit $$status
 
 view_readback_bad:
 	@mkdir -p $(VIEW_READBACK_DIR)/bad
 	$(PYTHON) tests/cases/view_readback/drop_arc.py $(TOP_DIR)/vpu_ss.lib rst_n setup_rising $(VIEW_READBACK_DIR)/bad/vpu_ss.lib
 	$(call must_fail,a view without the setup arc of rst_n,\
-	  $(PYTHON) scripts/view_readback.py --top-dir $(TOP_DIR) --slice-dir $(SLICE_DIR) --out $(VIEW_READBACK_DIR)/bad \
+	  $(PYTHON) scripts/view_readback.py --level-dir $(TOP_DIR) --slice-dir $(SLICE_DIR) --out $(VIEW_READBACK_DIR)/bad \
 	  --corners SS --view-lib SS=$(VIEW_READBACK_DIR)/bad/vpu_ss.lib --threads $(NUM_THREADS),\
 	  $(VIEW_READBACK_DIR)/bad/check.log,rst_n setup is timed in the netlist only)
+	@mkdir -p $(SLICE_VIEW_READBACK_DIR)/bad
+	$(PYTHON) tests/cases/view_readback/shift_check.py $(SLICE_DIR)/vpu_slice_ss.lib 'lane_y[0]' hold_rising -15 \
+	  $(SLICE_VIEW_READBACK_DIR)/bad/vpu_slice_ss.lib
+	$(call must_fail,a slice view whose hold check on lane_y[0] is 15 ps short,\
+	  $(PYTHON) scripts/view_readback.py --level-dir $(SLICE_DIR) --cell vpu_slice --out $(SLICE_VIEW_READBACK_DIR)/bad \
+	  --corners SS --view-lib SS=$(SLICE_VIEW_READBACK_DIR)/bad/vpu_slice_ss.lib --threads $(NUM_THREADS),\
+	  $(SLICE_VIEW_READBACK_DIR)/bad/check.log,lane_y\[0\] hold slack .* \(optimistic\))
 
 # the IR report comes from both levels' sign-off runs through make ir_report, which takes hours
 # to remake, so one that is missing or older than the top's database stops the manifest

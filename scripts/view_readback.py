@@ -178,7 +178,7 @@ def read_table(path, required):
 
 def check_corner(args, corner, report):
     lower = corner.lower()
-    top = Path(args.top_dir)
+    top = Path(args.level_dir)
     out = Path(args.out) / lower
     out.mkdir(parents=True, exist_ok=True)
     view_lib = Path(args.view_lib.get(corner, top / f"{args.cell}_{lower}.lib"))
@@ -253,18 +253,9 @@ def check_corner(args, corner, report):
             skipped.update(re.findall(r"\[get_ports \{([^}]+)\}\]", command))
     say(f"  not compared: {', '.join(sorted(skipped))} (clock sources, constants and supplies)")
 
-    # the view has no common clock path with the reference register, so it loses the netlist's
-    # pessimism removal on that path; a port may be that much more pessimistic, never more optimistic
-    spreads = {}
-    for command in commands:
-        match = REFERENCED.match(command)
-        if match:
-            early, late = netlist["references"][match.group(5)]
-            for port in re.findall(r"\{([^}]+)\}", match.group(6)):
-                spreads[port] = late - early
-
     slack_failures = []
-    rows = ["tool port direction side netlist_ps view_ps difference_ps pessimistic_bound_ps status"]
+    rows = ["tool port direction side netlist_ps view_ps difference_ps status"]
+    classes = {}
     for tool, view in views.items():
         worst = {(side, sign): (0.0, "none") for side in ("setup", "hold") for sign in (1, -1)}
         timed = 0
@@ -287,22 +278,26 @@ def check_corner(args, corner, report):
                     else:
                         failures.append(f"{tool}: {name} {side} is timed in neither")
                     shown = ["untimed" if slack is None else f"{slack:.1f}" for slack in (netlist_slack, view_slack)]
-                    rows.append(f"{tool} {name} {direction} {side} {shown[0]} {shown[1]} - - FAIL")
+                    rows.append(f"{tool} {name} {direction} {side} {shown[0]} {shown[1]} - FAIL")
                     continue
                 port_timed = True
                 difference = view_slack - netlist_slack
-                bound = args.tolerance + spreads.get(name, 0.0)
                 status = "pass"
                 if difference > args.tolerance:
                     status = "optimistic"
-                elif difference < -bound:
+                elif difference < -args.tolerance:
                     status = "pessimistic"
+                if tool == "sta":
+                    extremes = classes.setdefault((re.sub(r"\[\d+\]$", "", name), direction, side), {})
+                    for sign, pick in ((1, max), (-1, min)):
+                        if sign * difference > 0 and (sign not in extremes or pick(difference, extremes[sign][0]) == difference):
+                            extremes[sign] = (difference, name)
                 if status != "pass":
                     counts[status] += 1
                     slack_failures.append(f"{tool}: {name} {side} slack {view_slack:.1f} ps from the view, "
                                           f"{netlist_slack:.1f} ps from the netlist ({status})")
                 rows.append(f"{tool} {name} {direction} {side} {netlist_slack:.1f} {view_slack:.1f} "
-                            f"{difference:+.1f} {-bound:.1f} {status}")
+                            f"{difference:+.1f} {status}")
                 sign = 1 if difference >= 0 else -1
                 if abs(difference) > abs(worst[side, sign][0]):
                     worst[side, sign] = (difference, name)
@@ -312,6 +307,12 @@ def check_corner(args, corner, report):
                         f"{worst[side, -1][0]:+.1f} ps ({worst[side, -1][1]})" for side in ("setup", "hold"))
             + "; over the bound: " + ", ".join(f"{count} {kind}" for kind, count in counts.items()))
     (out / "ports.txt").write_text("\n".join(rows) + "\n")
+
+    # the worst of each port class, a bus or a single port, for the record
+    for (base, direction, side), extremes in sorted(classes.items()):
+        shown = [f"{extremes[sign][0]:+.1f} ps ({extremes[sign][1]})" if sign in extremes else "none"
+                 for sign in (-1, 1)]
+        say(f"  class {base} {direction} {side}: most pessimistic {shown[0]}, most optimistic {shown[1]}")
 
     # the two readers see the same view, so they must agree
     for name, (_, *sta_slacks) in views["sta"]["ports"].items():
@@ -323,21 +324,20 @@ def check_corner(args, corner, report):
         say(f"  FAIL {failure}")
     if len(failures) > args.listed:
         say(f"  ... {len(failures) - args.listed} more in {out / 'ports.txt'}")
-    say(f"VIEW_READBACK {'FAIL' if failures else 'PASS'} {corner}: {len(failures)} failures; a view may be "
-        f"{args.tolerance:g} ps more optimistic than the netlist, or that plus its reference register's "
-        f"early to late spread more pessimistic")
+    say(f"VIEW_READBACK {'FAIL' if failures else 'PASS'} {corner}: {len(failures)} failures; a port's slack "
+        f"from the view may differ from the netlist's by {args.tolerance:g} ps either way")
     return not failures
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-dir", required=True)
+    parser.add_argument("--level-dir", required=True, help="the level's build folder, with its final database and views")
     parser.add_argument("--slice-dir", help="the hardened blocks' views, for a level that holds them")
     parser.add_argument("--out", required=True)
     parser.add_argument("--cell", default="vpu")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--view-lib", action="append", default=[], metavar="CORNER=FILE",
-                        help="a view to read in place of the top's own at that corner")
+                        help="a view to read in place of the level's own at that corner")
     parser.add_argument("--view-lef")
     parser.add_argument("--tolerance", type=float, default=10.0)
     parser.add_argument("--listed", type=int, default=20)
