@@ -706,9 +706,10 @@ slices as their own views.
      - ``vpu_slice_ss.lib``, ``_tt``, ``_ff``
      - ``vpu_ss.lib``, ``_tt``, ``_ff``
      - SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C, mode ``func``
-     - the SRAMs' timing is typical only, derated by 10%, so paths through
-       them are estimates. The top's view rests on the slice's, carries no
-       OCV derate and counts its port delays from the clock port (see below)
+     - derated early and late, with an early and a late arc on each clocked
+       output (see below). The SRAMs' timing is typical only, derated by
+       10%, so paths through them are estimates. The top's view rests on the
+       slice's
    * - netlist
      - ``final.v``
      - ``final.v``
@@ -737,68 +738,128 @@ slices as their own views.
      - drop per rail for each slice instance and the top, at peak and at 1.25
        times peak, with the worst place of each (T13)
 
-The Liberty views are written on the extracted routes, with propagated clocks
-and without a driving cell on the ports, since the timing model would
-otherwise count the driver into every arc. The slice's clock tree path arcs
-give its earliest and latest register arrival, 199.2 and 251.9 ps at SS and
-118.2 and 163.6 ps at FF (S11's views). From commit 7f43de5 the slice's views give
-each data check as a table over the input pin's transition (0 to 320 ps), and
-limit each input to 320 ps; the top's own views keep single-number checks. The top's arcs of ``clk`` in T10's SS
-view run from 241.5 ps (earliest, rising) to 602.4 ps (latest, falling),
-wider than its registers' 478.2 to 595.1 ps, so the chip's clock tree should
-be balanced on the mean arrival given under Clocks. The top's sign-off times
-the slices by their views, and flat timing of both netlists finds worse paths
-across the boundary. In T13 it read setup -72.3 ps at SS against the
-sign-off's -24.2 ps, worst on the stream input's write data
-(``u_stream/u_stream_in/issued_entry``) into ``u_slice3``, which crosses the
-die to the east slice. With the slice's checks over input slew and its pins'
-limit (commit 7f43de5), R1 reads -12.4 ps there against the sign-off's
-+0.04 ps.
+The Liberty views are written by ``flow/abstract_lib.tcl`` on the extracted
+routes with propagated clocks, one corner a session, and give every port's
+timing as the netlist has it with the specification's 5% OCV derate. Read
+each corner's view as the cell's library at that corner, and derate it as any
+other cell, with ``set_timing_derate -early -cell_delay 0.95`` and ``-late
+-cell_delay 1.05``. Their form:
 
-The top's views were read back in a wrapper by OpenSTA and OpenROAD with
-``make view_readback``, and each port's worst slack was compared with that of
-the final netlist and its parasitics. On the views of the clean run C3, as on
-R1's, T10's, T13's and T14c's, the check fails at SS, TT and FF (958, 970 and
-942 items over the bound), for two reasons. The views, written by
-``write_timing_model``, carry no OCV derate and keep only the longest path in
-a clock-to-output arc, so input checks and output hold read optimistic. The
-port delays, which the block's own constraints count from the reference
-register, count from the clock port at the boundary, so the clock-path credit
-that an output path shares with that register is lost and output setup reads
-pessimistic. The differences below are the view's slack less the netlist's,
-so a positive figure is optimistic (C3; R1's differ by at most 0.9 ps).
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Arc
+     - Form
+   * - setup, hold, recovery and removal
+     - derated values, tables over the data pin's transition (0, 40, 80,
+       160 and 320 ps) and the clock pin's (0, 30, 60 and 120 ps); a
+       cell-delay derate does not touch them, and no check derate should be
+       set. Every input has a ``max_transition`` of 320 ps
+   * - clocked outputs
+     - two ``rising_edge`` arcs: the late one, and the early one, which
+       carries ``sdf_cond : "EARLY"`` so that OpenSTA keeps the two apart.
+       Each is a table over the clock pin's transition and the load, and is
+       written divided by the cell derate of its side (1.05 late, 0.95 early),
+       which the reader's derate restores. A setup check takes the late arc
+       and a hold check the early one, since a timer takes the latest and
+       the earliest of parallel arcs
+   * - clock tree paths
+     - the earliest and latest register arrival behind the clock pin, not
+       derated, for a tree builder
+
+The clock uncertainty is the reader's. The checks are exact where the
+constraints' driving cell (BUFx2_ASAP7_75t_R) drives the pin, and the
+clocked outputs where the constraints' load (5 fF, 10 fF on ``m_axis_*``)
+hangs on it; elsewhere the tables carry them. No hand correction is needed:
+a chip-level analysis times its own paths through the views.
+
+The views of both levels are read back by ``make view_readback``, in a
+wrapper, by OpenSTA and OpenROAD, each port's worst setup and hold slack
+against the level's final netlist and parasitics with the block's own
+constraints. The block's port budgets count from an internal register, so the
+readback moves them to the clock port by that register's late arrival on
+the setup side and its early arrival on the hold side, as OpenSTA takes a
+reference pin. A port may differ by 10 ps either way. On C3's databases,
+with the views of commit 1dbdb72 (run record Derated hand-off views), both
+levels pass at SS, FF and TT. The differences are the view's slack less the
+netlist's, so a positive figure is optimistic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Level
+     - Corner
      - Setup (ps)
      - Hold (ps)
-   * - SS
-     - -57.8 to +45.4
-     - -74.9 to +146.6
-   * - TT
-     - -43.6 to +33.1
-     - -52.9 to +119.5
-   * - FF
-     - -35.0 to +25.8
-     - -40.9 to +111.6
+   * - ``vpu``
+     - SS
+     - -4.5 to +6.1
+     - -8.2 to +6.3
+   * - ``vpu``
+     - FF
+     - -5.3 to +5.5
+     - -6.9 to +5.6
+   * - ``vpu``
+     - TT
+     - -4.7 to +5.3
+     - -7.1 to +5.4
+   * - ``vpu_slice``
+     - SS
+     - -1.7 to +3.6
+     - -1.8 to +4.0
+   * - ``vpu_slice``
+     - FF
+     - -1.7 to +2.3
+     - -1.8 to +2.4
+   * - ``vpu_slice``
+     - TT
+     - -1.5 to +2.5
+     - -1.5 to +2.7
 
-At SS the inputs read up to 45.4 ps optimistic in setup (``m_axis_tready``),
-and the hold of the stream outputs up to 146.6 ps (``m_axis_tdata[32]``),
-since they leave two output registers through a select whose shorter path the
-view drops. The scan outputs read pessimistic, up to 57.8 ps in setup
-(``scan_out[11]``) and 74.9 ps in hold (``scan_out[4]``). A chip-level analysis
-that reads the views must move the port delays to the clock port in the same
-way. The reference register's late arrival is added to the maximum input
-delays and taken from the minimum output delays, and its early arrival serves
-the other two. At SS in T13 the reference of ``clk`` arrives at 488.9 ps early
-and 558.7 ps late, and that of ``ring_clk`` at 247.1 and 284.9 ps. The
-difference, 69.8 and 37.8 ps, is the credit that output paths lose. Until
-views of the top pass the check, port timing at the chip level should be
-checked on the netlist and its parasitics, or the view's slacks corrected by
-the differences above. The check reads the top's views only, and a view
-without one timing arc is rejected (``make view_readback_bad``).
+The worst of each of the top's port classes over SS, FF and TT, setup and
+hold, in the same runs (the readback prints each bus's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Most pessimistic (ps)
+     - Most optimistic (ps)
+   * - stream input (``s_axis_*``)
+     - -2.5, ``s_axis_tdata[112]`` hold, SS
+     - +1.6, ``s_axis_tready`` hold, SS
+   * - stream output (``m_axis_*``)
+     - -4.3, ``m_axis_tready`` hold, SS
+     - +1.7, ``m_axis_tdata[0]`` hold, SS
+   * - ring (``ring_*``)
+     - -8.2, ``ring_out_ready`` hold, SS
+     - +6.3, ``ring_out_data[14]`` hold, SS
+   * - scan (``scan_*``)
+     - -5.4, ``scan_in[13]`` hold, FF
+     - +6.1, ``scan_in[13]`` setup, SS
+   * - control (``rst_n``, ``mbist_*``)
+     - -0.1, ``mbist_start`` hold, TT
+     - +1.7, ``mbist_done`` hold, SS
+
+Every class of the slice lies within -1.8 and +4.0 ps: its inputs read up to
+3.6 ps optimistic in setup and 1.8 ps pessimistic in hold, its outputs up to
+4.0 ps optimistic in hold and 1.7 ps pessimistic in setup. A chip-level hold
+check across the boundary should keep 10 ps beyond its own margin. The views of the clean run C3 and earlier (written by
+``write_timing_model`` alone) carried no derate and kept only the longest
+path in a clocked arc, and read up to 146.6 ps optimistic; they should not be
+used.
+
+The slice's clock tree path arcs give its earliest and latest register
+arrival, 199.2 and 251.9 ps at SS and 118.2 and 163.6 ps at FF (S11's
+views). The top's arcs of ``clk`` in T10's SS view run from 241.5 ps
+(earliest, rising) to 602.4 ps (latest, falling), wider than its registers'
+478.2 to 595.1 ps, so the chip's clock tree should be balanced on the mean
+arrival given under Clocks. The top's sign-off times the slices by their
+views, and flat timing of both netlists checks the paths across the
+boundary. With the derated views the two agree within 2.2 ps at every
+slice's edge on C3's database (setup at SS, hold at FF), where the former
+views read those edges 7 to 14 ps better than flat timing.
 
 Open items
 ----------
@@ -821,10 +882,6 @@ record The top's sign-off ECO).
        stage's leaf trim (T10), a trim in the ECO stage on T10's wires, and
        the clock Vt trim (T12, T13, R1)
      - the insertion delay is the top registers' mean (see Clocks)
-   * - hand-off views
-     - ``make view_readback`` fails on C3's views at SS, TT and FF (see
-       Hand-off views)
-     - port timing read from the views needs the corrections given there
 
 The slice's ECO stage swaps cells for faster ones of the same outline only,
 and found nothing to swap in S11.

@@ -87,10 +87,12 @@ proc input_slacks {ports} {
   return $slacks
 }
 
+# arrivals launched by the clock that the output's arcs relate to
 proc output_arrivals {ports} {
   sta::find_timing_cmd 0
   set arrivals {}
   foreach port $ports {
+    set clock [dict get $::relations [get_full_name $port]]
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach side {max min} {
       foreach edge {rise fall} {
@@ -98,7 +100,7 @@ proc output_arrivals {ports} {
         set paths [$vertex path_iterator $edge $side]
         while {[$paths has_next]} {
           set path [$paths next]
-          if {[regexp {clk_src} [$path tag]]} {
+          if {[regexp { clk_src (\S+) } [$path tag] -> launch] && $launch eq $clock} {
             lappend times [sta::time_sta_ui [$path arrival]]
           }
         }

@@ -246,7 +246,8 @@ slice's mutants check was not run again.
        runs on the kit's fault-free models and may not reach inside the
        design. The fail path is shown outside sign-off by
        ``make bist_netlist_bad``, whose stuck-bit models fail BIST on the
-       netlist.
+       netlist. Caught since the BIST run has a stuck bit in the program
+       memory (section A faulty macro in the BIST run).
    * - ``vpu_slice``
      - 6
      - ``vpu_slice_reduce`` lane 1 valid inverted in ``enable6``
@@ -315,3 +316,56 @@ The mutants of the slice are drawn in ``u_slice0`` and judged through the
 top's testbench, so five of the slice's survivors change only slice outputs
 that the top does not use. The slice has no bench of its own in its
 sign-off configuration.
+
+A faulty macro in the BIST run
+------------------------------
+
+The survivor ``mbist_fail`` stuck at 0 (``vpu_bist_ctrl``, line 87) was left
+because the sign-off bench ran BIST only on fault-free macro models. The
+program memory's model (``tb/models/fakeram_256x128.v``) now takes a stuck
+read bit from plusargs: ``+stuck_row`` and ``+stuck_bit`` name the bit,
+``+stuck_value`` its value and ``+stuck_from_ns`` the time from which it
+sticks. Without ``+stuck_row`` the model is unchanged. The bench's BIST run
+is now::
+
+    +test=bist +stuck_row=150 +stuck_bit=93 +stuck_value=0 +stuck_from_ns=10000
+
+Its fault-free checks end by 8,889.7 ns and pass as before. A last check,
+BIST finds a stuck bit in the program memory, then starts BIST by
+``mbist_start`` and expects ``mbist_done`` and ``mbist_fail`` high, STATUS
+``0x602`` and ``BIST_FAIL`` ``0x10000`` (bit 16, the program memory), held
+for 20 cycles. It fails if the earlier checks run past the fault's time.
+The bench (``signoff run signoff/vpu.toml --only lock,design,bench``) passes
+with 16 of 16 items, and the run also passed in the sign-off's gate-level
+command, rebuilt by hand on C3's synthesized and final netlists, from three
+random starts and from all ones. Without the fault the new check fails with
+five errors, and with the bit stuck from time 0 the first, fault-free BIST
+fails.
+
+The top's mutants check (``--only mutants -j 4``) was run on a clean clone of
+e34e655 and on the tree with the new bench. The same 54 mutants were drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - All
+     - Control
+     - Survivors
+   * - e34e655
+     - 86.7% (26 of 30)
+     - 100% (20 of 20)
+     - 10, 18, 22, 24
+   * - with the stuck bit
+     - 90% (27 of 30)
+     - 100% (20 of 20)
+     - 10, 18, 24
+
+Mutant 22 (``mbist_fail`` stuck at 0) now fails the BIST run with
+``mbist_fail is low``, STATUS ``0x202`` instead of ``0x602``. The other
+three are the equivalent survivors of the table above (``access_ce``, the
+reset values of ``access_sel`` and ``valid5``). Only the program memory's
+fail bit is checked with a fault in the sign-off bench; the banks' bits 0 to
+15 and the table's bit 17 are read at zero there and shown failing only by
+``make bist_netlist_bad`` on the netlists. The slice's bench runs plain
+``+test=bist`` and has no faulty macro.
