@@ -7,7 +7,7 @@
 # 45.91 ps (u_skid/skid_data[18] at 475.7 ps against a mean of 521.6 ps). Each swap stays only
 # where its measure improves, no corner's worst setup or hold slack falls below the lesser of its
 # old value and zero, and the clock slew at the leaf holds; setup paths that a leaf swap breaks
-# may be mended by Vt swaps to SLVT along them.
+# may be mended by Vt swaps to SLVT along them, and so is any setup miss left at the end.
 set ::clock_tree_built 1
 set multi_corner 1
 set input_db $::env(LEVEL_DIR)/6_signoff_eco.odb
@@ -323,6 +323,16 @@ for {set round 0} {$round < 20} {incr round} {
 }
 lassign [port_skew $arrivals $port_pins] after_skew after_pin mean
 step_done trim
+
+# T15's sign-off ECO routed again and left -1.7 ps at SS on the ring command's crossing into
+# u_cmd_cdc (cmd_table through a BUFx2 with 32 loads, under its 909 ps max delay), which no stage
+# after it repairs: any setup miss left here is mended by SLVT swaps along its paths
+set setup_before_mend [corner_slack "" max]
+set mended [dict size [faster_along_failing_paths]]
+set path_vt_swaps [expr {$path_vt_swaps + $mended}]
+puts [format "setup mend: worst setup %.1f ps to %.1f ps, %d cells made SLVT" \
+  $setup_before_mend [corner_slack "" max] $mended]
+step_done setup_mend
 write_db $out/6_port_skew.odb
 step_done write
 
@@ -342,6 +352,7 @@ puts $summary [format "register_mean_ss_ps %.2f" $mean]
 puts $summary "leaf_swaps_tried $tried"
 puts $summary "leaf_swaps_kept $swaps"
 puts $summary "path_cells_made_slvt $path_vt_swaps"
+puts $summary "setup_mend_cells_made_slvt $mended"
 foreach name $corners {
   puts $summary [format "%s_setup_wns_ps %.1f" $name [corner_slack $name max]]
   puts $summary [format "%s_hold_wns_ps %.1f" $name [corner_slack $name min]]

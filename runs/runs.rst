@@ -461,6 +461,28 @@ decided something are linked in the last column.
      -
      -
      - :doc:`function_checks`
+   * - F4
+     - ``vpu``
+     - 5b13cf5 (bench), against a clone of e34e655
+     - lock, design, bench and mutants with a stuck bit in the BIST run: mutants 90% of all (27 of 30), 100% of control
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`function_checks`
+   * - V1
+     - both
+     - 1dbdb72 and 7573f1f, on C3's final databases
+     - views of both levels written by the derated generator, ``make view_readback``: PASS at SS, FF and TT at both levels (top -8.2 to +6.3 ps, slice -1.8 to +4.0 ps)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views`
 
 Cell counts
 -----------

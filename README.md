@@ -144,6 +144,7 @@ four-state reset simulation. `.ci/run` calls it.
 
     make signoff          # both levels from the RTL to GDS, sign-off on each, then the own checks
     make handoff          # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and the bump map
+    make view_readback    # both levels' Liberty views against their netlists
     make slice_final      # the slice to its final database and GDS
     make slice_views      # the slice's LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC
     make top_final        # the top to its final database and GDS, with the slice's GDS merged in
@@ -152,9 +153,9 @@ four-state reset simulation. `.ci/run` calls it.
 The stages can also be run one at a time: `slice_place`, `slice_scan`,
 `slice_cts`, `slice_route`, `slice_eco`, `top_place`, `top_scan`,
 `top_cts`, `top_route`, `top_eco`, `top_signoff_eco` (after the clock Vt
-trim: tie cells at the slices' pins, detoured clock leaves, slew, setup with a
-guard at the slices' edges, hold at the input ports, and routing of only the
-changed nets, each routing attempt in an OpenROAD session of its own) and
+trim: tie cells at the slices' pins, detoured clock leaves, slew, setup,
+hold at the input ports, and routing of only the changed nets, each routing
+attempt in an OpenROAD session of its own) and
 `top_port_skew` (the clock trim: leaf buffer Vt swaps for hold and for the
 port registers' skew). Each writes a checkpoint database under
 `build/vpu_slice/` or `build/vpu/`, with its log and a line in
@@ -177,6 +178,7 @@ The own checks, which `make signoff` also runs, write their summary to
 | `flat_timing` | both levels' final netlists and parasitics together, func and shift, SS and FF |
 | `check_targets` | utilization, outline, die-area goals, channels, pin sides, macro orientation, layers, SLVT share, bumps, clock latency between the levels, register clock spread over both levels |
 | `ir_report` | drop at 1.25 times peak power per rail, for each slice instance and the top together, against 3% (`make ir_report_cases` shows it failing on bad inputs) |
+| `view_readback` | each level's Liberty views, read by OpenSTA and OpenROAD in a wrapper, against its final netlist port by port at SS, FF and TT, within 10 ps either way (`make view_readback_bad` shows it failing on two bad views); run after `make handoff`, not by `make signoff` |
 | `slice_check`, `top_check`, `slice_scan_check`, `top_scan_check` | floorplan and scan targets of the placed databases |
 
 Each was seen to fail on a bad input (`runs/own_checks.rst`).
