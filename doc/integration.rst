@@ -882,6 +882,11 @@ record The top's sign-off ECO).
        stage's leaf trim (T10), a trim in the ECO stage on T10's wires, and
        the clock Vt trim (T12, T13, R1)
      - the insertion delay is the top registers' mean (see Clocks)
+   * - flat timing's hold at SS
+     - -5.78 ps on the stream input's skid registers in the trial run T15,
+       whose top was built with the derated slice views (C2 and C3 pass)
+     - none for the views; the input ports' hold budget is read from the
+       registers' mean arrival of both levels
 
 The slice's ECO stage swaps cells for faster ones of the same outline only,
 and found nothing to swap in S11.

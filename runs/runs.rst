@@ -483,6 +483,17 @@ decided something are linked in the last column.
      -
      -
      - :doc:`views`
+   * - T15
+     - ``vpu``
+     - 06030ad with the port skew stage of bd1af9e, C3's slice and top synthesis
+     - ``make signoff`` from the top's floorplan with the derated slice views and no guard at the slices' edges: sign-off fails ``record`` alone (cell area 4,944.3 against 5,120.6 recorded), every design check passes; flat timing's hold at SS -5.78 ps, clock spread 90.6 ps; the other own checks pass
+     - +1.82
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 4,944
+     - :doc:`views`
 
 Cell counts
 -----------

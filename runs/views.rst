@@ -199,4 +199,168 @@ timing's reference register and not the views.
 Trial run T15
 -------------
 
-To be written from the run.
+T15 tried the derated views in the top's flow. It is ``make signoff
+SIGNOFF_JOBS=12 TOP_THREADS=12 NUM_THREADS=8`` in a clone at 06030ad, whose
+build held C3's slice (final database, GDS and sign-off report, unchanged in
+content) and C3's top synthesis, so that the slice's views were written anew
+and the top ran again from its floorplan. The slice's views there come from
+the generator of 06030ad, which has no driver anchor; on the slice the anchor
+moves a check by at most 1.4 ps (SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - T15 (s)
+     - T15: SS setup, hold after the stage (ps)
+     - C3: SS setup, hold (ps)
+   * - tree (``5_cts``)
+     - 315
+     - -29.6, +6.9
+     - -46.2, +4.6
+   * - routing
+     - 3,751
+     - -38.3, -9.9 (FF hold -6.3)
+     - -27.1, +9.8 (FF hold -4.1)
+   * - ECO
+     - 2,643
+     - -20.7, +7.6
+     - -3.1, +10.9
+   * - clock Vt trim
+     - 366
+     - -3.0, +0.4
+     - 0.0, +0.4
+   * - sign-off ECO
+     - 2,117
+     - -1.7, +9.8 (FF hold +3.1)
+     - +2.8
+   * - port skew trim, with the setup mend
+     - 73
+     - +1.8, +9.8 (FF hold +3.1)
+     - +2.9 (final)
+
+The routing stage added 1,799 repair cells (C3: 3,309). Without the guard,
+the sign-off ECO's setup repair met 7 endpoints at -3.0 ps with 6 resized
+cells (C3, with the guard: 37 endpoints at -14.7 ps, 57 resized cells and 7
+pin swaps). Its second routing of 216 nets then left -1.7 ps at SS on the
+ring command's crossing into ``u_cmd_cdc``::
+
+    Startpoint: u_control/u_ring_node/cmd_table$_DFFE_PP_ (rising edge-triggered flip-flop clocked by ring_clk)
+    Endpoint: u_control/u_cmd_cdc/core_row_data[103]$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk)
+    Path Group: path delay
+        32   35.3  231.0  113.2  299.4 ^ u_control/u_cmd_cdc/fanout12827/Y (BUFx2_ASAP7_75t_L)
+
+which the port skew trim, the last stage, left as it was. The first T15 was
+stopped while it wrote the top's views, and commit bd1af9e gave the port
+skew stage a last step that mends any setup miss left by SLVT swaps along
+the failing paths, which changes no footprint or wire. With that file alone
+changed in the clone, ``make signoff`` went on from the port skew stage::
+
+    output guard: worst output setup 3.3 ps to 18.0 ps, 1 cells made SLVT
+    setup mend: worst setup -1.7 ps to 1.8 ps, 5 cells made SLVT
+
+The views of the generator of commit 7573f1f (the same as bd1af9e's) were
+written on T15's final top database, with the slice's of V1 (T15's slice is
+C3's), and ``make view_readback`` read both levels. Both pass at SS, FF and
+TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``vpu``
+     - SS
+     - -5.2 to +6.8
+     - -8.4 to +6.9
+   * - ``vpu``
+     - FF
+     - -6.0 to +6.1
+     - -7.3 to +6.2
+   * - ``vpu``
+     - TT
+     - -5.3 to +5.9
+     - -7.3 to +6.0
+   * - ``vpu_slice``
+     - SS, FF, TT
+     - as in V1
+     - as in V1
+
+The top's views that T15's own ``make handoff`` wrote came from the generator
+of 06030ad, without the driver anchor, and were not read back.
+
+The top's sign-off (``signoff run signoff/vpu.toml -j 12``, 49 minutes)
+passed every design check and failed ``record`` alone::
+
+    FAIL  record       21 of 22 items passed, 0 s
+            fail cell_area_um2: 4944.3, recorded as 5120.6 (within 102)
+    SIGNOFF FAIL vpu (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top lost 176 um2 of cells, 3.4% of C2's area, since the routing stage
+added 1,799 repair cells instead of 3,309 and the sign-off ECO 6 resizes
+instead of 64 changes. The other figures against C2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C2
+     - T15
+   * - setup at SS (ps)
+     - +2.89
+     - +1.82
+   * - hold at FF (ps)
+     - +3.155
+     - +3.066
+   * - power (mW)
+     - 121.83
+     - 121.20
+   * - cell area (um2)
+     - 5,120.6
+     - 4,944.3
+   * - placed cells of the top
+     - 39,070
+     - 37,464
+   * - port skew (ps)
+     - 38.46
+     - 33.85
+   * - clock slew at TT (ps)
+     - 33.0
+     - 34.9
+   * - drop at peak (VDD)
+     - 1.042%
+     - 1.041%
+
+The slice was not signed off again in T15: its database is C3's, whose
+sign-off report the run kept. A second sign-off of the same top database with
+``--record`` (run T15r) writes the moved figures to ``runs/signoff.csv``, so
+that a release run, which may not record, is judged against them.
+
+Own checks of T15 (``make signoff``'s, on T15's final netlists)::
+
+    reset_x 0
+    scan_shift_slice 0      SCAN_SHIFT PASS: 2 chains, 4332 edges
+    scan_shift_top 0        SCAN_SHIFT PASS: 14 chains, 4512 edges
+    bist_netlist 0          BIST_NETLIST PASS: 18 macros, started by pin and by ring command
+    flat_timing 2           func SS: setup WNS 0.1 ps, hold WNS -5.8 ps, TNS -53.3 ps
+    check_targets 2         FAIL  clock spread 90.6 ps over the 11330 registers of both levels at SS, 470.9 to 561.5 ps
+    ir_report 0             worst VDD 1.705% at u_slice1 at 1.25 times peak
+
+Flat timing passes setup in both modes and corners (+0.1 ps at SS, worst into
+``u_slice3``), and hold at FF (+3.1 ps), and reads every slice's edge as the
+top's sign-off did. Hold at SS fails in func and shift on the stream input's
+skid registers (``u_stream/u_stream_in/u_skid/skid_data[96]`` -5.78 ps,
+``[85]``, ``[95]``, ``[71]``, ...). Flat timing counts the input budgets from
+the register at the mean of both levels' registers (501.9 ps), and the top's
+sign-off from the top's own (517.8 ps), 15.9 ps later; the sign-off ECO adds
+a fixed 12 ps of hold at the input ports' registers, which covered R1's 11.6
+ps. The clock Vt trim gave the top's registers 483.9 to 561.5 ps (C2: 482.7
+to 595.3 ps), which moved the two means apart. The guard must follow the two
+means rather than stay at 12 ps; that, and a run to show it, is the next
+step. The register clock spread fell from 120.2 ps (C2) to 90.6 ps, still
+over 50 ps.
+
+Not done in T15: the slice's sign-off and its mutants (C3's slice stands),
+``make handoff_manifest``, and any run with ``--release``.

@@ -25,16 +25,48 @@ stage of both levels from the RTL and ended `SIGNOFF PASS vpu_slice: 29
 passed` and `SIGNOFF PASS vpu: 30 passed`, both with `--release`
 (`runs/top_signoff_eco.rst`, section Clean run C2). Run C3 repeated it at
 commit b7045f2 (the same flow and RTL) on a newly set-up machine with equal
-figures, and the view readback and the own checks' figures were read on its
-views and netlists. The design is **not
-signed off** as a whole: the own check `check_targets` fails on the
-register clock spread over both levels (120.2 ps at SS against 50 ps), so
-`make signoff` ends with status 2, and the view readback of the top's
-Liberty views stays open. Both stand in `signoff/pending` with their figures
-and causes.
+figures. The design is **not signed off** as a whole: the own check
+`check_targets` fails on the register clock spread over both levels (120.2
+ps at SS against 50 ps in C2 and C3), so `make signoff` ends with status 2.
+It stands in `signoff/pending` with its figure and cause.
+
+Since C3 (`runs/views.rst`):
+
+- The Liberty views of both levels are derated early and late. The checks
+  are tables over the data and clock pins' transitions, anchored at the
+  constraints' driving cell, and each clocked output has a late and an
+  early arc anchored at the constraints' load. `make view_readback` now
+  reads both levels and passes at SS, FF and TT within 10 ps either way: on
+  C3's databases (run V1; top -8.2 to +6.3 ps, slice -1.8 to +4.0 ps) and on
+  T15's top (-8.4 to +6.9 ps). C3's own views, written by
+  `write_timing_model` alone, read up to 146.6 ps optimistic and should not
+  be used. `doc/integration.rst` gives the views' form and how to read them.
+- With the derated views the top reads every slice's edge within 2.2 ps of
+  flat timing on C3's database, where the former views read 7 to 14 ps
+  better, so the 15 ps setup guard at the slices' edges is gone from the
+  sign-off ECO and the port skew trim. The port skew stage now mends any
+  setup miss left at its end by SLVT swaps.
+- The top's BIST run sticks one bit of the program memory after its
+  fault-free checks and expects `mbist_fail`, which catches the former
+  survivor `mbist_fail` stuck at 0 (run F4: mutants 90% of all, 27 of 30,
+  and 100% of control at the top; `runs/function_checks.rst`).
+- Trial run T15 (commit 06030ad with the port skew stage of bd1af9e, the
+  top from its floorplan on C3's slice) took the top's flow through with the
+  derated slice views. Its sign-off passed every design check of the top
+  (setup +1.82 ps at SS, hold +3.066 ps at FF, 121.20 mW, cell area
+  4,944.3 um2, port skew 33.85 ps) and failed `record` alone, since the
+  cell area fell 176 um2 below C2's recorded figure; a second sign-off of
+  the same database with `--record` (T15r) writes the moved figures. Its own
+  checks pass but for two: the clock spread fell to 90.6 ps (still over 50
+  ps), and flat timing reads hold at SS -5.78 ps on the stream input's skid
+  registers, because the 12 ps of hold that the sign-off ECO adds at the
+  input ports' registers no longer covers the 15.9 ps between the top's
+  registers' mean arrival and both levels' (the next work).
 
 Release 1.0 is commit b8873ed, tagged `v1.0`, from run R1
-(`runs/release_1_0.rst`). The sign-off figures below are C2's, and C3's are
+(`runs/release_1_0.rst`). Release 1.1, one clean `make signoff` with
+`--release` at one commit with every figure of the table below from it, is
+not made yet. The sign-off figures below are C2's, and C3's are
 equal; T14d (commit 6049cfb, on R1's databases) gave them first and is named
 where neither clean run's reports were read for a figure.
 
@@ -47,8 +79,8 @@ where neither clean run's reports were read for a figure.
   simulation and levels pass. The R1 misses were mended by two stages after
   the clock Vt trim: a sign-off ECO (a tie cell beside each slice pin on a
   tie net, the detoured clock leaf's far registers moved to a nearby leaf,
-  slew repair with a margin, setup with a 15 ps guard at the slices' edges,
-  12 ps more hold at the input ports' registers, and routing of only the
+  slew repair with a margin, setup with a 15 ps guard at the slices' edges
+  (since removed), 12 ps more hold at the input ports' registers, and routing of only the
   changed nets) and a clock trim (SLVT on the worst output port paths under a
   16 ps guard, then leaf buffer Vt swaps for hold and port skew). C2's
   and C3's summaries of both stages equal T14d's line for line.
@@ -65,7 +97,8 @@ where neither clean run's reports were read for a figure.
   both levels (C2's sign-off; mutants 86.7% of all at both levels, 80% and
   100% of control, read in T14d and R1).
 - CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-  f64548e; the commit after it changes this line only.
+  7573f1f; the commits after it change the port skew stage (not run by CI)
+  and records only.
 
 Closed: one clean `make signoff` with both levels' sign-off passing (C2);
 the top's sign-off (electrical, clocks, slack, power and drop); flat timing
@@ -76,10 +109,15 @@ netlists.
 Open (in `signoff/pending` with their figures and causes):
 
 - The register clock spread over both levels, 120.2 ps at SS against 50 ps,
-  after three attempts (C2, C3, T14d).
-- The view readback of the top's Liberty views (no OCV in the views, one
-  path in each clock-to-output arc; 958, 942 and 970 items over the bound
-  at SS, FF and TT on C3's views, as on T14c's).
+  after three attempts (C2, C3, T14d; T15: 90.6 ps).
+- Flat timing's hold at SS in the trial run T15, -5.78 ps at the stream
+  input's skid registers (C2 and C3 passed); the input ports' hold guard of
+  the sign-off ECO must follow the two register means.
+
+Not yet done: the release run at one commit (`make signoff` with `--release`
+from a clean checkout, then `make handoff`, `make view_readback`, the
+mutants at both levels and `make handoff_manifest`), the `v1.1` tag, and a
+table whose every figure comes from that run.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
@@ -114,7 +152,7 @@ names.
 | IR drop 3% per rail at 1.25 times peak | worst VDD 1.707% at `u_slice1` (the top's 0.980% there plus the slice's 0.386%, times 1.25), VSS 1.599% at `u_slice2`; the top alone 1.303% and 1.281% | C3, T14d |
 | bumps alternating VDD and VSS on a 50 um array | 40 bumps, 10 by 4 at 50 um, alternating, written by `make bump_map` | R1 |
 | coverage 90% of lines and branches | slice 100% and 100% (R1); top 99.4% and 98.2% (T14d) | T14d, R1 |
-| mutants 85% of all, 70% of control | slice 86.7% and 80% (R1); top 86.7% and 100% (T14d) | T14d, R1 |
+| mutants 85% of all, 70% of control | slice 86.7% and 80% (R1); top 90% and 100% with the stuck bit in the BIST run (F4; T14d: 86.7% and 100%) | F4, R1 |
 | DRC and LVS | pass at both levels (fakeram taken as its LEF) | T14d, R1 |
 
 Figures that involve the SRAMs rest on their typical-only views and
