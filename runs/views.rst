@@ -291,6 +291,9 @@ TT:
 The top's views that T15's own ``make handoff`` wrote came from the generator
 of 06030ad, without the driver anchor, and were not read back.
 
+.. image:: img/vpu_layout_t15.png
+   :alt: T15's final top with the slices' own layout, M8 and M9 hidden
+
 The top's sign-off (``signoff run signoff/vpu.toml -j 12``, 49 minutes)
 passed every design check and failed ``record`` alone::
 
