@@ -494,6 +494,17 @@ decided something are linked in the last column.
      - 0
      - 4,944
      - :doc:`views`
+   * - T15r
+     - ``vpu``
+     - T15's final top database
+     - sign-off with ``--record``: PASS, 29 checks; the moved figures written to ``runs/signoff.csv``
+     - +1.82
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 4,944
+     - :doc:`views`
 
 Cell counts
 -----------

@@ -338,8 +338,13 @@ instead of 64 changes. The other figures against C2's:
 
 The slice was not signed off again in T15: its database is C3's, whose
 sign-off report the run kept. A second sign-off of the same top database with
-``--record`` (run T15r) writes the moved figures to ``runs/signoff.csv``, so
-that a release run, which may not record, is judged against them.
+``--record`` (run T15r, ``signoff run signoff/vpu.toml -j 10 --record``, 45
+minutes) passed every check and wrote the moved figures to
+``runs/signoff.csv`` (cell area 4,944.34 um2, setup +1.82 ps, hold +3.066 ps,
+121.198 mW, wire length 756,499 um), so that a release run, which may not
+record, is judged against them::
+
+    SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Own checks of T15 (``make signoff``'s, on T15's final netlists)::
 

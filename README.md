@@ -56,7 +56,8 @@ Since C3 (`runs/views.rst`):
   (setup +1.82 ps at SS, hold +3.066 ps at FF, 121.20 mW, cell area
   4,944.3 um2, port skew 33.85 ps) and failed `record` alone, since the
   cell area fell 176 um2 below C2's recorded figure; a second sign-off of
-  the same database with `--record` (T15r) writes the moved figures. Its own
+  the same database with `--record` (T15r) ended `SIGNOFF PASS vpu: 29
+  passed` and wrote the moved figures to `runs/signoff.csv`. Its own
   checks pass but for two: the clock spread fell to 90.6 ps (still over 50
   ps), and flat timing reads hold at SS -5.78 ps on the stream input's skid
   registers, because the 12 ps of hold that the sign-off ECO adds at the
@@ -97,8 +98,7 @@ where neither clean run's reports were read for a figure.
   both levels (C2's sign-off; mutants 86.7% of all at both levels, 80% and
   100% of control, read in T14d and R1).
 - CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-  7573f1f; the commits after it change the port skew stage (not run by CI)
-  and records only.
+  b0d433d; the commits after it change records and `runs/signoff.csv` only.
 
 Closed: one clean `make signoff` with both levels' sign-off passing (C2);
 the top's sign-off (electrical, clocks, slack, power and drop); flat timing
