@@ -101,3 +101,70 @@ proc ungated_register_net {net} {
   }
   return 0
 }
+
+# Flat timing across both levels counts the port budgets from the register at the mean clock
+# arrival of both levels' registers at SS; the top's own sign-off counts them from the top's
+# registers' mean. Returns {top_mean both_mean} in ps at the scene given: the top's registers
+# on clk (without the macros' clock pins), and each slice's registers at its clock pin's arrival
+# plus the slice's own insertion (midway between its view's shortest and longest clock tree
+# path), weighted by the slice's register count in its netlist (its flip-flops and latches,
+# without the SRAMs). On T15's database each slice's mean came within 1.1 ps of flat timing's.
+proc slice_register_count {netlist} {
+  set stream [open $netlist r]
+  set text [read $stream]
+  close $stream
+  set counts [dict create]
+  foreach {line master} [regexp -all -line -inline {^ +([A-Za-z_][A-Za-z0-9_]*) +\S+ +\(} $text] {
+    dict incr counts $master
+  }
+  if {![dict size $counts]} {
+    error "$netlist: no cell instances"
+  }
+  set registers 0
+  dict for {master count} $counts {
+    # the SRAMs are macros, whose clock pins flat timing leaves out of the spread as well
+    set db_master [[ord::get_db] findMaster $master]
+    if {$db_master ne "NULL" && [$db_master isBlock]} {
+      continue
+    }
+    set cell [get_lib_cells -quiet */$master]
+    if {![llength $cell]} {
+      error "$netlist: no library cell for $master"
+    }
+    foreach pin [get_lib_pins -of_objects [lindex $cell 0]] {
+      if {[get_property $pin is_register_clock]} {
+        incr registers $count
+        break
+      }
+    }
+  }
+  return $registers
+}
+proc register_means {scene} {
+  set top {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend top [sta::time_sta_ui [dict get $times $scene]]
+  }
+  set slice_count [slice_register_count $::env(SLICE_DIR)/final.v]
+  set insertion [clock_tree_path $::env(SLICE_DIR)/vpu_slice_[string tolower $scene].lib]
+  set total [tcl::mathop::+ {*}$top]
+  set count [llength $top]
+  set slices 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "vpu_slice"} {
+      continue
+    }
+    set slice_mean [expr {[arrival_at "[$inst getName]/clk" $scene] + $insertion}]
+    puts [format "registers of %s: %d at a mean of %.1f ps at %s" [$inst getName] $slice_count $slice_mean $scene]
+    set total [expr {$total + $slice_count * $slice_mean}]
+    incr count $slice_count
+    incr slices
+  }
+  if {$slices != 4 || !$slice_count} {
+    error "register means: $slices slices with $slice_count registers each"
+  }
+  set means [list [mean $top] [expr {$total / $count}]]
+  puts [format "registers at %s: the top's %d at a mean of %.1f ps, both levels' %d at %.1f ps" \
+    $scene [llength $top] [lindex $means 0] $count [lindex $means 1]]
+  return $means
+}

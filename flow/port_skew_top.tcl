@@ -7,7 +7,8 @@
 # 45.91 ps (u_skid/skid_data[18] at 475.7 ps against a mean of 521.6 ps). Each swap stays only
 # where its measure improves, no corner's worst setup or hold slack falls below the lesser of its
 # old value and zero, and the clock slew at the leaf holds; setup paths that a leaf swap breaks
-# may be mended by Vt swaps to SLVT along them, and so is any setup miss left at the end.
+# may be mended by Vt swaps to SLVT along them. Then the input ports' hold as flat timing reads
+# it (below), and last any setup miss left, mended by SLVT swaps along its paths.
 set ::clock_tree_built 1
 set multi_corner 1
 set input_db $::env(LEVEL_DIR)/6_signoff_eco.odb
@@ -324,6 +325,103 @@ for {set round 0} {$round < 20} {incr round} {
 lassign [port_skew $arrivals $port_pins] after_skew after_pin mean
 step_done trim
 
+# Hold at the input ports' registers as flat timing reads it. Flat timing counts the input
+# budgets from the register at the mean arrival of both levels' registers at SS, earlier than the
+# top's own by the shift measured here, and the sign-off ECO's new wires change the hold that it
+# repaired: in T15 its routing shortened the wires of s_axis_tdata[96], [95] and [85] (11.6 to
+# 9.9 fF on [96]), whose hold at SS fell from 18.4 to 9.8 ps at the top, and flat timing read
+# -5.78 ps. On these wires, each top register behind an input port whose hold slack at SS is
+# under the shift and a room gets the cells of its hold path slower, a Vt step at a time (SLVT
+# to LVT to RVT); a swap stays where the endpoint's hold improves, the endpoint's setup slack
+# stays at the port margin or what it was, and no corner's worst setup or hold slack ends below
+# the lesser of its old value and zero.
+set flat_hold_room 3.0
+lassign [register_means $scene] top_register_mean both_register_mean
+set flat_hold_shift [expr {max(0.0, $top_register_mean - $both_register_mean)}]
+set flat_hold_target [expr {$flat_hold_shift + $flat_hold_room}]
+proc input_hold_ends {target} {
+  global scene
+  set ends {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner $scene \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+    set end_pin [get_property $path_end endpoint]
+    if {[get_property $end_pin is_port] || [get_property [$end_pin instance] ref_name] eq "vpu_slice"
+        || [get_name [get_property $path_end endpoint_clock]] ne "clk"} {
+      continue
+    }
+    lappend ends $path_end
+  }
+  return $ends
+}
+proc endpoint_slack {pin delay} {
+  global scene
+  set path_end [lindex [find_timing_paths -to $pin -path_delay $delay -corner $scene -group_path_count 1] 0]
+  return [expr {$path_end eq "" ? 1e30 : [get_property $path_end slack]}]
+}
+proc input_hold_worst {} {
+  global scene
+  set path_end [lindex [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner $scene -group_path_count 1] 0]
+  return [get_property $path_end slack]
+}
+set flat_hold_before [input_hold_worst]
+set flat_hold_swaps 0
+set flat_hold_short 0
+# the endpoints and their paths' cells are gathered first: a swap frees the paths that the timer found
+set flat_hold_ends {}
+foreach path_end [input_hold_ends $flat_hold_target] {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$inst getMaster] isSequential] && ![string match clk* [$inst getName]]} {
+        lappend cells $inst
+      }
+    }
+  }
+  lappend flat_hold_ends [list [get_property $path_end endpoint] [get_property $path_end slack] $cells]
+}
+foreach entry $flat_hold_ends {
+  lassign $entry end_pin start_slack cells
+  set setup_floor [expr {min([endpoint_slack $end_pin max], $port_setup_margin)}]
+  for {set step 0} {$step < 2 && [endpoint_slack $end_pin min] < $flat_hold_target} {incr step} {
+    foreach inst $cells {
+      if {[endpoint_slack $end_pin min] >= $flat_hold_target} {
+        break
+      }
+      set master [$inst getMaster]
+      set slower [vt_step $master 1]
+      if {$slower eq ""} {
+        continue
+      }
+      set end_hold_before [endpoint_slack $end_pin min]
+      set before [slacks]
+      $inst swapMaster $slower
+      set kept [expr {[endpoint_slack $end_pin min] > $end_hold_before && [endpoint_slack $end_pin max] >= $setup_floor}]
+      foreach old $before new [slacks] {
+        if {$new < min($old, 0.0) - 0.05} {
+          set kept 0
+        }
+      }
+      if {$kept} {
+        incr flat_hold_swaps
+      } else {
+        $inst swapMaster $master
+      }
+    }
+  }
+  set final_hold [endpoint_slack $end_pin min]
+  puts [format "flat hold: %s %.2f to %.2f ps at %s, target %.2f ps" [get_full_name $end_pin] \
+    $start_slack $final_hold $scene $flat_hold_target]
+  if {$final_hold < $flat_hold_target} {
+    incr flat_hold_short
+  }
+}
+set flat_hold_after [input_hold_worst]
+puts [format "flat hold: shift %.2f ps, worst input hold at %s %.2f ps to %.2f ps, %d cells made slower, %d registers short of %.2f ps" \
+  $flat_hold_shift $scene $flat_hold_before $flat_hold_after $flat_hold_swaps $flat_hold_short $flat_hold_target]
+step_done flat_hold
+
 # T15's sign-off ECO routed again and left -1.7 ps at SS on the ring command's crossing into
 # u_cmd_cdc (cmd_table through a BUFx2 with 32 loads, under its 909 ps max delay), which no stage
 # after it repairs: any setup miss left here is mended by SLVT swaps along its paths
@@ -349,6 +447,13 @@ puts $summary "port_skew_before_pin $before_pin"
 puts $summary [format "port_skew_after_ps %.2f" $after_skew]
 puts $summary "port_skew_after_pin $after_pin"
 puts $summary [format "register_mean_ss_ps %.2f" $mean]
+puts $summary [format "register_mean_both_levels_ss_ps %.2f" $both_register_mean]
+puts $summary [format "flat_hold_shift_ps %.2f" $flat_hold_shift]
+puts $summary [format "flat_hold_target_ps %.2f" $flat_hold_target]
+puts $summary [format "flat_hold_before_ps %.2f" $flat_hold_before]
+puts $summary [format "flat_hold_after_ps %.2f" $flat_hold_after]
+puts $summary "flat_hold_cells_made_slower $flat_hold_swaps"
+puts $summary "flat_hold_registers_short $flat_hold_short"
 puts $summary "leaf_swaps_tried $tried"
 puts $summary "leaf_swaps_kept $swaps"
 puts $summary "path_cells_made_slvt $path_vt_swaps"

@@ -11,6 +11,9 @@
 #  - flat timing across both levels counts the input ports' budgets from the register at the
 #    mean arrival of both levels' registers, 11.6 ps earlier than the top alone (hold -8.0 ps
 #    flat at s_axis_tdata[39], +3.7 ps at the top).
+#    The guard is that difference, measured here (T15 read 15.9 ps, against the fixed 12 ps that
+#    this stage then gave); the port skew stage after it checks the same reading on the routed
+#    wires.
 # R1's flat timing also read the slices' edges up to 13 ps worse than their views did, which a
 # 15 ps setup guard at those edges covered here until the views carried the derates and the clock
 # pin's slew; on C3's database the derated views read every slice's edge within 2 ps of flat
@@ -40,9 +43,6 @@ set_dont_use $dont_use_cells
 step_done load
 
 # guard bands and margins of this stage, in ps
-# flat timing counts the ports' budgets from a register 11.6 ps earlier at SS than the top
-# alone (run R1), so the input ports' registers get that much more hold
-set flat_port_hold_shift 12
 set repair_margin_percent 5
 # the slices' views give every input pin this max_transition (abstract_lib.tcl)
 set slice_pin_slew_limit 320
@@ -256,12 +256,16 @@ repair_timing -setup -setup_margin $eco_setup_margin
 step_done repair_setup
 
 # hold at the registers behind the input ports whose hold slack at SS is within the flat
-# reading's shift: a hold guard on their clock pins, then the levels' two passes at the flow's
-# own margins
+# reading's shift and the port margin: a hold guard of the shift on their clock pins, then the
+# levels' two passes at the flow's own margins. Flat timing counts the input budgets from the
+# register at the mean arrival of both levels' registers, the top's sign-off from the top's
+# own (R1: 11.6 ps earlier at SS, T15: 15.9 ps), so the shift is measured here.
+lassign [register_means [lindex $corners 0]] top_register_mean both_register_mean
+set flat_port_hold_shift [expr {max(0.0, $top_register_mean - $both_register_mean)}]
 set clock_hold_uncertainty [clk_uncertainty hold]
 set port_hold_pins {}
 foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -corner [lindex $corners 0] \
-                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $flat_port_hold_shift] {
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$flat_port_hold_shift + $port_hold_margin}]] {
   set end_pin [get_property $path_end endpoint]
   if {[get_property $end_pin is_port] || [get_property [$end_pin instance] ref_name] eq "vpu_slice"
       || [get_name [get_property $path_end endpoint_clock]] ne "clk"} {
@@ -274,7 +278,7 @@ foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay mi
   }
 }
 set port_hold_pins [dict values $port_hold_pins]
-puts "hold guard of $flat_port_hold_shift ps on [llength $port_hold_pins] registers behind the input ports"
+puts "hold guard of [format %.1f $flat_port_hold_shift] ps on [llength $port_hold_pins] registers behind the input ports"
 if {[llength $port_hold_pins]} {
   set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $flat_port_hold_shift}] $port_hold_pins
 }
@@ -315,6 +319,10 @@ foreach {stage slacks electrical clock_slew} [list input $before_slacks $before_
 puts $repair_record "tie_cells_added $ties_added"
 puts $repair_record "clock_nets_rerouted [llength [lsort -unique $clock_nets_rerouted]]"
 puts $repair_record "clock_sinks_moved $moved_sinks"
+puts $repair_record [format "register_mean_top_ss_ps %.2f" $top_register_mean]
+puts $repair_record [format "register_mean_both_levels_ss_ps %.2f" $both_register_mean]
+puts $repair_record [format "flat_port_hold_shift_ps %.2f" $flat_port_hold_shift]
+puts $repair_record "port_hold_guarded_registers [llength $port_hold_pins]"
 puts $repair_record "repair_cells_added $repair_cells"
 puts $repair_record "drivers_sized_up $sized_up"
 puts $repair_record "nets_routed_again $rerouted"

@@ -61,7 +61,7 @@ top_signoff_eco: $(TOP_DIR)/6_signoff_eco_summary.txt
 # the stage writes its summary, reports, parasitics and picture after the database
 $(TOP_DIR)/6_signoff_eco_summary.txt $(TOP_DIR)/6_signoff_eco.spef: $(TOP_DIR)/6_signoff_eco.odb
 
-$(TOP_DIR)/6_signoff_eco.odb: $(TOP_DIR)/6_clock_vt.odb $(TOP_DIR)/$(CLOCK_VT_SOURCE).spef flow/signoff_eco_top.tcl flow/signoff_eco_route.tcl flow/eco_procs.tcl flow/load_extracted.tcl flow/top_repair.tcl $(TOP_COMMON)
+$(TOP_DIR)/6_signoff_eco.odb: $(TOP_DIR)/6_clock_vt.odb $(TOP_DIR)/$(CLOCK_VT_SOURCE).spef flow/signoff_eco_top.tcl flow/signoff_eco_route.tcl flow/eco_procs.tcl flow/load_extracted.tcl flow/top_repair.tcl $(TOP_COMMON) flow/clock_procs.tcl $(SLICE_DIR)/final.v $(SLICE_DIR)/vpu_slice_ss.lib
 	$(call openroad_stage,$(TOP_ENV) CLOCK_VT_SOURCE=$(CLOCK_VT_SOURCE),flow/signoff_eco_top.tcl,$@)
 
 # the port registers' clock trim: Vt swaps of the leaf buffers of the port registers furthest
@@ -69,7 +69,7 @@ $(TOP_DIR)/6_signoff_eco.odb: $(TOP_DIR)/6_clock_vt.odb $(TOP_DIR)/$(CLOCK_VT_SO
 # no footprint or wire changes
 top_port_skew: $(TOP_DIR)/6_port_skew.odb
 
-$(TOP_DIR)/6_port_skew.odb: $(TOP_DIR)/6_signoff_eco.odb $(TOP_DIR)/6_signoff_eco.spef flow/port_skew_top.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/load_extracted.tcl $(TOP_COMMON)
+$(TOP_DIR)/6_port_skew.odb: $(TOP_DIR)/6_signoff_eco.odb $(TOP_DIR)/6_signoff_eco.spef flow/port_skew_top.tcl flow/eco_procs.tcl flow/clock_procs.tcl flow/load_extracted.tcl $(TOP_COMMON) $(SLICE_DIR)/final.v $(SLICE_DIR)/vpu_slice_ss.lib
 	$(call openroad_stage,$(TOP_ENV),flow/port_skew_top.tcl,$@)
 
 # final database and its views by the levels' common stage, and the GDS with the slice's
