@@ -136,7 +136,9 @@ proc slew_drivers {slice_pin_limit share} {
     sta::redirect_string_begin
     report_check_types -max_$kind -violators
     set text [sta::redirect_string_end]
-    foreach {match pin_name} [regexp -all -line -inline {^(\S+)\s.*\(VIOLATED\)$} $text] {
+    # blanks only between the pin and its figures: with \s the rule line above the first
+    # violator matched across the line end and hid it (until R2, this proc found no driver)
+    foreach {match pin_name} [regexp -all -line -inline {^(\S+)[ \t].*\(VIOLATED\)$} $text] {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
       if {$pin ne ""} {
         lappend pins $pin

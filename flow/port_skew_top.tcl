@@ -201,8 +201,38 @@ proc try_leaf_swap {driver direction measure} {
 # 14.4 ps worse than the top's sign-off (T14c: -1.2 ps flat, +13.2 ps at the top). The cells on
 # the worst output paths, the launching register included, become SLVT one at a time while the
 # worst output slack is under the guard; a swap stays where no corner's worst setup or hold
-# slack ends below the lesser of its old value and zero.
-set output_setup_guard 16.0
+# slack ends below the lesser of its old value and zero. The guard is the gap between the top's
+# registers' mean arrival at SS and both levels', and 3 ps: a fixed 16 ps left R2's m_axis_tvalid
+# at +4.2 ps at the top and -11.4 ps flat, with a gap of 16.9 ps. Where no cell of the path can
+# become SLVT, the launching register's own clock buffers (its leaf buffer and the delay buffers
+# that feed only that leaf) become faster, a Vt step at a time, under the same rule.
+set output_guard_room 3.0
+lassign [register_means $scene] top_register_mean both_register_mean
+set output_setup_guard [expr {max(0.0, $top_register_mean - $both_register_mean) + $output_guard_room}]
+puts [format "output guard: %.2f ps" $output_setup_guard]
+proc worst_output_slack {} {
+  return [expr {-[get_property [worst_output_path] slack]}]
+}
+# the leaf buffer of a register clock pin and the buffers above it whose output drives nothing else
+proc own_clock_buffers {clock_pin} {
+  set buffers {}
+  set driver [leaf_driver $clock_pin]
+  while {$driver ne ""} {
+    lappend buffers $driver
+    set input_net [[$driver findITerm A] getNet]
+    if {$input_net eq "NULL" || [llength [$input_net getITerms]] != 2} {
+      break
+    }
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+          && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  return $buffers
+}
 proc worst_output_path {} {
   return [lindex [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1 -sort_by_slack] 0]
 }
@@ -244,6 +274,33 @@ for {set round 0} {$round < 6} {incr round} {
       puts "output guard: [$inst getName] [$master getName] to [$fast getName]"
     } else {
       $inst swapMaster $master
+    }
+  }
+  if {!$changed} {
+    set launch_pin ""
+    foreach pin [get_pins -quiet -of_objects [[[[$path_end path] start_path] pin] instance]] {
+      if {[get_property $pin is_register_clock]} {
+        set launch_pin $pin
+      }
+    }
+    if {$launch_pin ne ""} {
+      foreach driver [own_clock_buffers $launch_pin] {
+        if {[get_property [worst_output_path] slack] >= $output_setup_guard} {
+          break
+        }
+        while {[get_property [worst_output_path] slack] < $output_setup_guard} {
+          lassign [try_leaf_swap $driver -1 worst_output_slack] kept path_count text
+          if {$text ne ""} {
+            puts "output guard: [expr {$kept ? {kept} : {not kept}}] $text"
+          }
+          if {!$kept} {
+            break
+          }
+          incr changed
+          incr output_swaps
+          incr path_vt_swaps $path_count
+        }
+      }
     }
   }
   if {!$changed} {
@@ -422,6 +479,62 @@ puts [format "flat hold: shift %.2f ps, worst input hold at %s %.2f ps to %.2f p
   $flat_hold_shift $scene $flat_hold_before $flat_hold_after $flat_hold_swaps $flat_hold_short $flat_hold_target]
 step_done flat_hold
 
+# Pins over their slew limit on the routed wires: R2's sign-off ECO left
+# u_seq/u_program/place9015/A at 335.1 ps at SS against 320 ps, behind the AO21x2
+# u_control/_1349_ over a 33.9 fF wire. Each driver of such a pin becomes faster, a Vt step at
+# a time, while its net's worst load slew falls and stays over the limit; a swap stays under the
+# same rule as those above. A miss that this cannot mend is counted in the summary.
+set slice_pin_slew_limit 320
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  return [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
+}
+proc net_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [pin_name $load]] slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+set slew_before [slew_violations]
+set slew_swaps 0
+foreach driver [slew_drivers $slice_pin_slew_limit 1.0] {
+  while {[net_load_slew $driver] > $slice_pin_slew_limit} {
+    set master [$driver getMaster]
+    set faster [vt_step $master -1]
+    if {$faster eq ""} {
+      break
+    }
+    set load_slew [net_load_slew $driver]
+    set before [slacks]
+    $driver swapMaster $faster
+    set kept [expr {[net_load_slew $driver] < $load_slew}]
+    foreach old $before new [slacks] {
+      if {$new < min($old, 0.0) - 0.05} {
+        set kept 0
+      }
+    }
+    puts [format "slew: %s %s to %s, worst load slew %.1f to %.1f ps, %s" [$driver getName] [$master getName] \
+      [$faster getName] $load_slew [net_load_slew $driver] [expr {$kept ? "kept" : "not kept"}]]
+    if {!$kept} {
+      $driver swapMaster $master
+      break
+    }
+    incr slew_swaps
+  }
+}
+set slew_after [slew_violations]
+puts "slew: $slew_before pins over their limit before, $slew_after after, $slew_swaps drivers made faster"
+step_done slew_mend
+
 # T15's sign-off ECO routed again and left -1.7 ps at SS on the ring command's crossing into
 # u_cmd_cdc (cmd_table through a BUFx2 with 32 loads, under its 909 ps max delay), which no stage
 # after it repairs: any setup miss left here is mended by SLVT swaps along its paths
@@ -453,6 +566,10 @@ puts $summary [format "flat_hold_target_ps %.2f" $flat_hold_target]
 puts $summary [format "flat_hold_before_ps %.2f" $flat_hold_before]
 puts $summary [format "flat_hold_after_ps %.2f" $flat_hold_after]
 puts $summary "flat_hold_cells_made_slower $flat_hold_swaps"
+puts $summary [format "output_setup_guard_ps %.2f" $output_setup_guard]
+puts $summary "slew_violations_before $slew_before"
+puts $summary "slew_violations_after $slew_after"
+puts $summary "slew_drivers_made_faster $slew_swaps"
 puts $summary "flat_hold_registers_short $flat_hold_short"
 puts $summary "leaf_swaps_tried $tried"
 puts $summary "leaf_swaps_kept $swaps"
