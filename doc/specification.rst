@@ -836,15 +836,19 @@ slice pin on a tie net a tie cell of its own, moves the registers of a clock
 leaf whose route detours to a nearby leaf that the clock reaches within
 15 ps, repairs slew with a 5% margin, repairs setup with a 15 ps guard at the
 slices' clock pins and the reduction tree's registers (the slices' views read
-those paths up to 13 ps better than flat timing does), adds 12 ps of hold at
-the registers behind the input ports, and routes only the nets that it
-changed, each routing attempt in a session of its own. The clock trim then
-swaps the Vt of leaf buffers, with no wire change: slower for a hold miss
-that the new clock wires leave, and for the port register furthest from the
-registers' mean arrival, keeping the guard at the slices' edges; before
-those, it makes the cells on the worst output port paths SLVT while their
-setup slack is under 16 ps. In T14d the trim moved the port skew from 45.91
-to 38.46 ps at SS against 45.45 ps.
+those paths up to 13 ps better than flat timing does; the guard was removed
+once the slices' views carried the derates), adds hold at the registers
+behind the input ports by the gap between the top's register mean and both
+levels' (flat timing counts the input budgets from the latter; a fixed 12 ps
+until T15, which needed 15.9 ps), and routes only the nets that it changed,
+each routing attempt in a session of its own. The clock trim then swaps the
+Vt of leaf buffers, with no wire change: slower for a hold miss that the new
+clock wires leave, and for the port register furthest from the registers'
+mean arrival; before those, it makes the cells on the worst output port
+paths SLVT while their setup slack is under 16 ps, and after them it makes
+the cells on the input ports' hold paths slower, a Vt step at a time, until
+each holds that gap and 3 ps on the routed wires. In T14d the trim moved the
+port skew from 45.91 to 38.46 ps at SS against 45.45 ps.
 
 The trees as built measure as follows. The tree stage's figures are on
 placement parasitics and sign-off's on the extracted wires.

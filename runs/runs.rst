@@ -505,6 +505,39 @@ decided something are linked in the last column.
      - 0
      - 4,944
      - :doc:`views`
+   * - T16
+     - ``vpu``
+     - 56387c5, T15's sign-off ECO database
+     - port skew stage with the flat input hold step, final, sign-off timing and flat timing: sign-off's timing checks pass; flat timing passes (hold at SS +4.0 ps, setup +0.1 ps)
+     - +1.82
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     -
+     - :doc:`release_1_1`
+   * - R2
+     - ``vpu_slice``
+     - 56387c5, clean clone, empty build
+     - ``make signoff`` with ``--release``: PASS, 29 checks
+     - +21.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,732
+     - :doc:`release_1_1`
+   * - R2
+     - ``vpu``
+     - 56387c5, clean clone, empty build
+     - ``make signoff`` with ``--release``: FAIL on electrical (one pin's slew 335.1 ps) and record (cell area); flat setup at SS -11.4 ps at ``m_axis_tvalid``; clock spread 89.3 ps; other own checks and the view readback pass; not a release
+     - +3.94
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 5,127
+     - :doc:`release_1_1`
 
 Cell counts
 -----------
