@@ -535,6 +535,65 @@ set slew_after [slew_violations]
 puts "slew: $slew_before pins over their limit before, $slew_after after, $slew_swaps drivers made faster"
 step_done slew_mend
 
+# Setup into the slices with a guard: flat timing reads a slice's input edge through the slice's
+# own netlist, up to 2.2 ps worse than the top reads it through the slice's view (C3; T15:
+# u_slice3/strm_wdata[32] +1.82 ps at the top and +0.1 ps flat). The cells on the worst path into
+# a slice pin become SLVT one at a time while its setup slack at SS is under the guard; a swap
+# stays under the same rule as those above.
+set slice_edge_guard 3.0
+set slice_input_pins [get_pins -of_objects [get_cells -filter "ref_name == vpu_slice"] -filter "direction == input"]
+proc worst_slice_input_slack {} {
+  global slice_input_pins scene
+  set path_end [lindex [find_timing_paths -to $slice_input_pins -path_delay max -corner $scene -group_path_count 1] 0]
+  return [expr {$path_end eq "" ? 1e30 : [get_property $path_end slack]}]
+}
+set slice_edge_before [worst_slice_input_slack]
+set slice_edge_swaps 0
+for {set round 0} {$round < 20 && [worst_slice_input_slack] < $slice_edge_guard} {incr round} {
+  set path_end [lindex [find_timing_paths -to $slice_input_pins -path_delay max -corner $scene -group_path_count 1] 0]
+  set candidates {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      lappend candidates [sta::sta_to_db_inst [$pin instance]]
+    }
+  }
+  set changed 0
+  foreach inst $candidates {
+    set master [$inst getMaster]
+    if {[string match clk* [$inst getName]] || ![regexp {^(.+_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
+      continue
+    }
+    set fast [[ord::get_db] findMaster ${stem}SL]
+    if {$fast eq "NULL"} {
+      continue
+    }
+    set edge_before [worst_slice_input_slack]
+    set before [slacks]
+    $inst swapMaster $fast
+    set kept [expr {[worst_slice_input_slack] > $edge_before}]
+    foreach old $before new [slacks] {
+      if {$new < min($old, 0.0) - 0.05} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      incr changed
+      incr slice_edge_swaps
+      puts "slice edge: [$inst getName] [$master getName] to [$fast getName]"
+      break
+    }
+    $inst swapMaster $master
+  }
+  if {!$changed} {
+    break
+  }
+}
+set slice_edge_after [worst_slice_input_slack]
+puts [format "slice edge: worst setup into the slices %.1f ps to %.1f ps, %d cells made SLVT" \
+  $slice_edge_before $slice_edge_after $slice_edge_swaps]
+step_done slice_edge
+
 # T15's sign-off ECO routed again and left -1.7 ps at SS on the ring command's crossing into
 # u_cmd_cdc (cmd_table through a BUFx2 with 32 loads, under its 909 ps max delay), which no stage
 # after it repairs: any setup miss left here is mended by SLVT swaps along its paths
@@ -570,6 +629,9 @@ puts $summary [format "output_setup_guard_ps %.2f" $output_setup_guard]
 puts $summary "slew_violations_before $slew_before"
 puts $summary "slew_violations_after $slew_after"
 puts $summary "slew_drivers_made_faster $slew_swaps"
+puts $summary [format "slice_edge_setup_before_ps %.2f" $slice_edge_before]
+puts $summary [format "slice_edge_setup_after_ps %.2f" $slice_edge_after]
+puts $summary "slice_edge_cells_made_slvt $slice_edge_swaps"
 puts $summary "flat_hold_registers_short $flat_hold_short"
 puts $summary "leaf_swaps_tried $tried"
 puts $summary "leaf_swaps_kept $swaps"
