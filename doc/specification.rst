@@ -845,9 +845,13 @@ each routing attempt in a session of its own. The clock trim then swaps the
 Vt of leaf buffers, with no wire change: slower for a hold miss that the new
 clock wires leave, and for the port register furthest from the registers'
 mean arrival; before those, it makes the cells on the worst output port
-paths SLVT while their setup slack is under 16 ps, and after them it makes
-the cells on the input ports' hold paths slower, a Vt step at a time, until
-each holds that gap and 3 ps on the routed wires. In T14d the trim moved the
+paths SLVT (and, where none is left, the launching register's own clock
+buffers faster) while their setup slack is under the same gap and 3 ps (a
+fixed 16 ps until R2), and after them it makes the cells on the input
+ports' hold paths slower, a Vt step at a time, until each holds that gap
+and 3 ps on the routed wires, makes the drivers of pins over their slew
+limit faster, and keeps setup into the slices at 3 ps or more by SLVT
+swaps. In T14d the trim moved the
 port skew from 45.91 to 38.46 ps at SS against 45.45 ps.
 
 The trees as built measure as follows. The tree stage's figures are on

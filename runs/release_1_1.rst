@@ -200,8 +200,11 @@ pair is signed off; ``make view_readback`` ran afterwards on R2's views
 The views of both levels pass from a clean build, as they did on C3's and
 T15's databases.
 
-Fixes after R2 (commit bb6f8d7)
--------------------------------
+.. image:: img/vpu_layout_r2.png
+   :alt: R2's final top with the four slices' own layout, M8 and M9 hidden
+
+Fixes after R2 (commits bb6f8d7 and 67bec68)
+---------------------------------------------
 
 - The port skew stage's output guard is the measured gap between the
   top's register mean and both levels', and 3 ps (R2: 19.9 ps). Where no
@@ -216,6 +219,59 @@ Fixes after R2 (commit bb6f8d7)
 - The port skew stage ends with a slew mend: each driver of a pin over its
   limit becomes faster a Vt step at a time while its net's worst load slew
   falls, under the same rule.
+- The port skew stage keeps setup into the slices at 3 ps or more (67bec68)
+  by SLVT swaps along the worst path into a slice pin: flat timing reads a
+  slice's input edge up to 2.2 ps worse than the top does through the
+  slice's view (C3; T15 +1.82 ps at the top, +0.1 ps flat). On R2's
+  database the worst edge is +4.6 ps and the step changes nothing; with
+  the guard raised to 8 ps in a scratch copy of the stage, one swap of
+  ``u_stream/u_stream_in/issued_entry`` gave +17.9 ps.
 
-.. image:: img/vpu_layout_r2.png
-   :alt: R2's final top with the four slices' own layout, M8 and M9 hidden
+The port skew stage of bb6f8d7 on R2's sign-off ECO database (four
+threads, 10:25 to 10:27)::
+
+    output guard: 19.91 ps
+    output guard: kept clkbuf_leaf_207_clk_regs BUFx8_ASAP7_75t_L to BUFx8_ASAP7_75t_SL, -4.18 to -8.66 ps
+    output guard: kept clkbuf_delay_1226 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, -8.66 to -11.95 ps
+    output guard: kept clkbuf_delay_251 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, -11.95 to -15.14 ps
+    output guard: kept clkbuf_delay_250 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL, -15.14 to -20.62 ps
+    output guard: worst output setup -9.4 ps to 20.6 ps, 5 cells made SLVT
+    slew: u_control/_1349_ AO21x2_ASAP7_75t_L to AO21x2_ASAP7_75t_SL, worst load slew 335.1 to 314.2 ps, kept
+    ss_setup_wns_ps 4.0, ss_hold_wns_ps 8.7, ff_hold_wns_ps 0.3
+
+(the measure in the guard's lines is the worst output slack with its sign
+turned.) The sign-off ECO's size-up step, whose pattern is now mended, was
+not run again on R2's database: the next release run runs it.
+
+Trial run T17 (bb6f8d7 on R2's databases)
+-----------------------------------------
+
+A clone at bb6f8d7 with R2's slice and R2's top through the sign-off ECO:
+the port skew stage above, ``flow/final.tcl`` and ``flow/gds.py`` at 12
+threads, then ``signoff run signoff/vpu.toml -j 12 --record`` and ``make
+flat_timing``, 10:27 to 11:09 UTC. It is no release run: its database
+mixes R2's stages with a later port skew stage, and the sign-off ECO's
+mended size-up step did not run.
+
+::
+
+    SIGNOFF PASS vpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=0.003982 hold_slack_ns=0.000311 power_mw=122.021 cell_area_um2=5127.23
+
+    func SS:  setup WNS 3.9 ps, hold WNS 3.4 ps    FLAT PASS func SS
+    func FF:  setup WNS 141.5 ps, hold WNS 0.3 ps  FLAT PASS func FF
+    shift SS: hold WNS 3.4 ps                      FLAT PASS shift SS
+    shift FF: hold WNS 0.3 ps                      FLAT PASS shift FF
+
+``electrical`` passes (13 of 13), and flat timing passes in both modes and
+corners. The run wrote its figures to ``runs/signoff.csv`` (cell area
+5,127.23 um2, setup +3.98 ps, hold +0.311 ps, 122.021 mW, wire length
+766,099 um), so that the next release run, built by the same flow up to the
+sign-off ECO, is judged against a top of its own kind. The slice's record
+is unchanged. The slice-edge guard of 67bec68 came after T17 and does not
+act on this database (worst edge +4.6 ps).
+
+Still to do for release 1.1: one clean ``make signoff`` with ``--release``
+at the release commit (about 280 minutes on 15 cores), then ``make
+handoff``, ``make view_readback``, ``make handoff_manifest``, the record
+and the tag.

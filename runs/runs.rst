@@ -538,6 +538,17 @@ decided something are linked in the last column.
      - 0
      - 5,127
      - :doc:`release_1_1`
+   * - T17
+     - ``vpu``
+     - bb6f8d7 port skew stage on R2's sign-off ECO database
+     - final, sign-off with ``--record``: PASS, 29 checks, figures written to ``runs/signoff.csv``; flat timing passes (setup +3.9 ps, hold +3.4 ps at SS, +0.3 ps at FF)
+     - +3.98
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 5,127
+     - :doc:`release_1_1`
 
 Cell counts
 -----------

@@ -44,9 +44,16 @@ buffers; `slew_drivers` no longer loses the first violator, so the sign-off
 ECO's size-up step sees it; and a slew mend at the end of the port skew
 stage makes such a driver faster. On R2's sign-off ECO database the stage
 gave `m_axis_tvalid` +20.6 ps at the top against a 19.9 ps guard, and the
-slew 314.2 ps. Trial run T17 takes that database through final, sign-off
-with `--record` and flat timing (`runs/release_1_1.rst`). The release run
-must be repeated at a later commit.
+slew 314.2 ps. Commit 67bec68 keeps setup into the slices at 3 ps or more
+at the top, since flat timing reads those edges up to 2.2 ps worse than the
+slices' views. Trial run T17 took that database through final, sign-off
+with `--record` and flat timing: `SIGNOFF PASS vpu: 29 passed`, flat
+timing passes in both modes and corners (setup +3.9 ps, hold +3.4 ps at SS,
++0.3 ps at FF), and the top's figures in `runs/signoff.csv` are now T17's
+(cell area 5,127.23 um2), so that the next release run is judged against a
+top of its own kind (`runs/release_1_1.rst`). T17 is no release: it mixes
+R2's stages with a later port skew stage. The release run must be repeated
+at a later commit.
 
 Release history:
 
@@ -74,12 +81,14 @@ Open (in `signoff/pending` with their figures and causes):
 
 - The top's sign-off in R2: slew at one pin and the recorded cell area;
   flat timing's setup at SS at `m_axis_tvalid` (-11.4 ps). Mended in
-  bb6f8d7 on R2's database; a clean release run has not shown it.
+  bb6f8d7 and passing in trial run T17 on R2's database; a clean release
+  run has not shown it, so release 1.1 is open.
 - The register clock spread over both levels, 89.3 ps at SS in R2 against
   50 ps (C2 and C3 120.2 ps).
-- Weakness: flat setup into the slices is thin and has no margin of its own
-  (R2 +3.9 ps into `u_slice2`, T15 +0.1 ps into `u_slice3`); the slice views
-  read those edges up to 2 ps better than flat timing.
+- Weakness: flat setup into the slices is thin (R2 +3.9 ps into `u_slice2`,
+  T15 +0.1 ps into `u_slice3`); the slice views read those edges up to 2.2
+  ps better than flat timing. The 3 ps guard of 67bec68 has not yet acted
+  in a run (R2's worst edge was +4.6 ps at the top).
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
@@ -155,8 +164,10 @@ The stages can also be run one at a time: `slice_place`, `slice_scan`,
 trim: tie cells at the slices' pins, detoured clock leaves, slew, setup,
 hold at the input ports, and routing of only the changed nets, each routing
 attempt in an OpenROAD session of its own) and
-`top_port_skew` (the clock trim: leaf buffer Vt swaps for hold and for the
-port registers' skew). Each writes a checkpoint database under
+`top_port_skew` (Vt swaps only, on the routed wires: the output ports' and
+the slices' edges' setup guards, leaf buffers for hold and for the port
+registers' skew, the input ports' hold as flat timing reads it, slew, and
+any setup miss left). Each writes a checkpoint database under
 `build/vpu_slice/` or `build/vpu/`, with its log and a line in
 `runtimes.txt`. `NUM_THREADS` (default 8) pins the slice's thread count and
 `TOP_THREADS` (default 12) the top's. `TOP_ECO=0` leaves the top's ECO
