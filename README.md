@@ -90,6 +90,10 @@ Open (in `signoff/pending` with their figures and causes):
   ps better than flat timing. The 3 ps guard of 67bec68 has not yet acted
   in a run (R2's worst edge was +4.6 ps at the top).
 
+CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
+56387c5 and 67bec68; the commits after 67bec68 change records, the README
+and `runs/signoff.csv` only.
+
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
 closed with the reset (7b083ee), the registers that the rtl check could not
