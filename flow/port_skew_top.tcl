@@ -206,6 +206,44 @@ proc try_leaf_swap {driver direction measure} {
 # at +4.2 ps at the top and -11.4 ps flat, with a gap of 16.9 ps. Where no cell of the path can
 # become SLVT, the launching register's own clock buffers (its leaf buffer and the delay buffers
 # that feed only that leaf) become faster, a Vt step at a time, under the same rule.
+# the cells that drive a path's pins, clock buffers aside, each with its SLVT twin where it is
+# LVT or RVT
+proc path_slvt_twins {path_end} {
+  set twins {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match clk* [$inst getName]] || ![regexp {^(.+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> stem]} {
+      continue
+    }
+    set fast [[ord::get_db] findMaster ${stem}SL]
+    if {$fast ne "NULL"} {
+      lappend twins [list $inst $fast]
+    }
+  }
+  return $twins
+}
+# a master swap that stays where no corner's worst setup or hold slack ends below the lesser of
+# its old value and zero, and the measure given, if any, rises
+proc swap_kept {inst master measure} {
+  set old_master [$inst getMaster]
+  set before [slacks]
+  set measure_before [expr {$measure eq "" ? 0.0 : [{*}$measure]}]
+  $inst swapMaster $master
+  set kept [expr {$measure eq "" || [{*}$measure] > $measure_before}]
+  foreach old $before new [slacks] {
+    if {$new < min($old, 0.0) - 0.05} {
+      set kept 0
+    }
+  }
+  if {!$kept} {
+    $inst swapMaster $old_master
+  }
+  return $kept
+}
 set output_guard_room 3.0
 lassign [register_means $scene] top_register_mean both_register_mean
 set output_setup_guard [expr {max(0.0, $top_register_mean - $both_register_mean) + $output_guard_room}]
@@ -243,37 +281,14 @@ for {set round 0} {$round < 6} {incr round} {
   if {[get_property $path_end slack] >= $output_setup_guard} {
     break
   }
-  set candidates {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-      lappend candidates [sta::sta_to_db_inst [$pin instance]]
-    }
-  }
   set changed 0
-  foreach inst $candidates {
+  foreach twin [path_slvt_twins $path_end] {
+    lassign $twin inst fast
     set master [$inst getMaster]
-    if {[string match clk* [$inst getName]] || ![regexp {^(.+_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
-      continue
-    }
-    set fast [[ord::get_db] findMaster ${stem}SL]
-    if {$fast eq "NULL"} {
-      continue
-    }
-    set before [slacks]
-    $inst swapMaster $fast
-    set kept 1
-    foreach old $before new [slacks] {
-      if {$new < min($old, 0.0) - 0.05} {
-        set kept 0
-      }
-    }
-    if {$kept} {
+    if {[swap_kept $inst $fast ""]} {
       incr changed
       incr output_swaps
       puts "output guard: [$inst getName] [$master getName] to [$fast getName]"
-    } else {
-      $inst swapMaster $master
     }
   }
   if {!$changed} {
@@ -551,39 +566,16 @@ set slice_edge_before [worst_slice_input_slack]
 set slice_edge_swaps 0
 for {set round 0} {$round < 20 && [worst_slice_input_slack] < $slice_edge_guard} {incr round} {
   set path_end [lindex [find_timing_paths -to $slice_input_pins -path_delay max -corner $scene -group_path_count 1] 0]
-  set candidates {}
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-      lappend candidates [sta::sta_to_db_inst [$pin instance]]
-    }
-  }
   set changed 0
-  foreach inst $candidates {
+  foreach twin [path_slvt_twins $path_end] {
+    lassign $twin inst fast
     set master [$inst getMaster]
-    if {[string match clk* [$inst getName]] || ![regexp {^(.+_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
-      continue
-    }
-    set fast [[ord::get_db] findMaster ${stem}SL]
-    if {$fast eq "NULL"} {
-      continue
-    }
-    set edge_before [worst_slice_input_slack]
-    set before [slacks]
-    $inst swapMaster $fast
-    set kept [expr {[worst_slice_input_slack] > $edge_before}]
-    foreach old $before new [slacks] {
-      if {$new < min($old, 0.0) - 0.05} {
-        set kept 0
-      }
-    }
-    if {$kept} {
+    if {[swap_kept $inst $fast worst_slice_input_slack]} {
       incr changed
       incr slice_edge_swaps
       puts "slice edge: [$inst getName] [$master getName] to [$fast getName]"
       break
     }
-    $inst swapMaster $master
   }
   if {!$changed} {
     break
