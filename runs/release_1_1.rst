@@ -275,3 +275,11 @@ Still to do for release 1.1: one clean ``make signoff`` with ``--release``
 at the release commit (about 280 minutes on 15 cores), then ``make
 handoff``, ``make view_readback``, ``make handoff_manifest``, the record
 and the tag.
+
+Commit a8c8fba gives the output guard's and the slice-edge guard's SLVT
+swaps one pair of procedures (``path_slvt_twins``, ``swap_kept``) in place
+of two copies of one loop. The stage run again on R2's sign-off ECO
+database (four threads) logged the same swaps and wrote a summary equal to
+T17's line for line, with the slice-edge lines added (+4.64 ps, no swap);
+with the guard raised to 8 ps in a scratch copy it made the same single
+swap (+4.6 to +17.9 ps).

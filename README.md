@@ -91,8 +91,8 @@ Open (in `signoff/pending` with their figures and causes):
   in a run (R2's worst edge was +4.6 ps at the top).
 
 CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-56387c5 and 67bec68; the commits after 67bec68 change records, the README
-and `runs/signoff.csv` only.
+56387c5, 67bec68 and a8c8fba; the commits after a8c8fba change records and
+the README only.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
