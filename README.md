@@ -36,7 +36,7 @@ with an empty build. It signed the slice off and not the top:
 - `make view_readback` on R2's views passes at SS, FF and TT at both levels
   (slice -1.8 to +4.0 ps, top -8.8 to +6.8 ps, bound 10 ps either way).
 
-Since R2, commit bb6f8d7 mends the three top misses at their cause: the
+Since R2, commit bb6f8d7 mends the slew and flat setup misses at their cause: the
 port skew stage's output guard follows the measured gap between the top's
 registers' mean arrival and both levels' (flat timing counts the output
 budgets from the latter) and may speed the launching register's own clock
@@ -46,7 +46,8 @@ stage makes such a driver faster. On R2's sign-off ECO database the stage
 gave `m_axis_tvalid` +20.6 ps at the top against a 19.9 ps guard, and the
 slew 314.2 ps. Commit 67bec68 keeps setup into the slices at 3 ps or more
 at the top, since flat timing reads those edges up to 2.2 ps worse than the
-slices' views. Trial run T17 took that database through final, sign-off
+slices' views. Trial run T17 took R2's sign-off ECO database with the
+port skew stage of bb6f8d7 through final, sign-off
 with `--record` and flat timing: `SIGNOFF PASS vpu: 29 passed`, flat
 timing passes in both modes and corners (setup +3.9 ps, hold +3.4 ps at SS,
 +0.3 ps at FF), and the top's figures in `runs/signoff.csv` are now T17's
