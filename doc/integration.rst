@@ -10,22 +10,27 @@ the register ring, clocks, resets, test and BIST pins lie on the south edge.
 Its function is given in the specification and its ports and registers in
 the interface specification.
 
-The slice is signed off in run S9, repeated from a clean checkout by S10, on
-the current RTL by S12, which signed off the database of S11, and from an
-empty build by S13 with the same figures, and again in the release run R1 with
-``--release``. The top passes the sign-off command in runs T14c and T14d
-(commit 6049cfb, whose figures stand here): R1's databases, built from a clean checkout on the current RTL
-(commit 48731cc) with the power grid described here through the ECO stage and
-the clock Vt trim, taken through the sign-off ECO and the clock trim that
-follow it (run record The top's sign-off ECO). The clean run C2 (commit
-4ee6f0e, one ``make signoff`` from an empty build) signed off both levels
-with ``--release`` and repeated T14d's sign-off figures (setup +2.89 ps at
-SS, hold +3.155 ps at FF, 121.83 mW). The clock spread stays open (Open
-items), so the design is not signed off as a whole. Figures below that name R1 or T13
-were not read again in T14d unless a T14c or T14d figure stands beside them;
-each figure below names the run that
-measured it. Figures that rest on the SRAMs' typical-only, abstract views
-are estimates.
+Release 1.1 (commit 783e906, tag ``v1.1``) comes from run R3: one ``make
+signoff`` with ``--release`` from a clean checkout, which ended ``SIGNOFF
+PASS`` at ``vpu_slice`` (29 checks) and at ``vpu`` (30 checks), with flat
+timing over both levels passing in func and shift at SS and FF (setup +3.9
+ps, hold +3.4 ps at SS and +0.3 ps at FF), and both levels' Liberty views
+reading back against their netlists within 10 ps at SS, FF and TT (run
+record Release 1.1). The register clock spread over both levels stays open
+at 89.3 ps against 50 ps (Open items). The hand-off files are those that
+R3's ``make handoff`` wrote, listed with their checksums by ``make
+handoff_manifest RUN=R3``.
+
+Earlier runs: the slice was signed off in run S9, repeated from a clean
+checkout by S10, on the current RTL by S12, which signed off the database of
+S11, from an empty build by S13 with the same figures, and in the release
+run R1 with ``--release``. The top passed the sign-off command in runs T14c
+and T14d (commit 6049cfb) and in the clean runs C2 (4ee6f0e) and C3
+(b7045f2) with the former views. Each figure below names the run that
+measured it; a figure that names R1, T13, T14c or T14d was not read again
+in R3 unless an R3 figure stands beside it or the run record Release 1.1
+gives it. Figures that rest on the SRAMs' typical-only, abstract views are
+estimates.
 
 Outline and layers
 ------------------
@@ -864,11 +869,9 @@ views read those edges 7 to 14 ps better than flat timing.
 Open items
 ----------
 
-Both levels pass the sign-off command, the slice in R1 and the top in T14c and T14d,
-and both together in the clean ``make signoff`` of run C2; these items stand
-open, each with its figure and run. R1's electrical and clock slew misses at the top are
-closed in T14c, and flat timing across both levels passes in T14d (run
-record The top's sign-off ECO).
+Both levels pass the sign-off command under ``--release`` in the release run
+R3, and flat timing across both levels passes there; this item stands open,
+with its figure and run.
 
 .. list-table::
    :header-rows: 1
@@ -877,16 +880,17 @@ record The top's sign-off ECO).
      - Figure
      - Bearing on integration
    * - clock spread
-     - 120.2 ps at SS over the registers of both levels, against 50 ps (C2 and T14d;
-       R1: 119.1 ps, T13: 99.0 ps). Three attempts have been made: the tree
-       stage's leaf trim (T10), a trim in the ECO stage on T10's wires, and
-       the clock Vt trim (T12, T13, R1)
+     - 89.3 ps at SS over the registers of both levels, against 50 ps (R3
+       and R2: 474.3 to 563.6 ps, the top's registers 500.8 to 563.6 ps,
+       each slice's within 40.3 ps; C2 and T14d 120.2 ps, R1 119.1 ps,
+       T13 99.0 ps). Three attempts have been made: the tree stage's leaf
+       trim (T10), a trim in the ECO stage on T10's wires, and the clock Vt
+       trim (T12, T13, R1)
      - the insertion delay is the top registers' mean (see Clocks)
-   * - flat timing's hold at SS
-     - -5.78 ps on the stream input's skid registers in the trial run T15,
-       whose top was built with the derated slice views (C2 and C3 pass)
-     - none for the views; the input ports' hold budget is read from the
-       registers' mean arrival of both levels
+
+Flat timing's hold at SS, which the trial run T15 failed by 5.78 ps on the
+stream input's skid registers, passes in R2 and R3 (+3.4 ps): the input
+ports' hold guard follows the registers' mean arrival of both levels.
 
 The slice's ECO stage swaps cells for faster ones of the same outline only,
 and found nothing to swap in S11.

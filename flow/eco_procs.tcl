@@ -137,7 +137,7 @@ proc slew_drivers {slice_pin_limit share} {
     report_check_types -max_$kind -violators
     set text [sta::redirect_string_end]
     # blanks only between the pin and its figures: with \s the rule line above the first
-    # violator matched across the line end and hid it (until R2, this proc found no driver)
+    # violator matched across the line end and hid it (T15's sign-off ECO found no driver)
     foreach {match pin_name} [regexp -all -line -inline {^(\S+)[ \t].*\(VIOLATED\)$} $text] {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
       if {$pin ne ""} {

@@ -1,5 +1,5 @@
-Release 1.1 (T16, R2)
-=====================
+Release 1.1 (T16, R2, R3)
+=========================
 
 Flat timing's input hold (T16)
 ------------------------------
@@ -173,12 +173,14 @@ Causes of the three misses, each read on R2's databases:
      - net ``pm_ext_wdata[6]``: the AO21x2 ``u_control/_1349_`` drives 33.9 fF
        across the die to the program memory's write data buffer; the flow
        reads the same 335.1 ps on its own extraction. The sign-off ECO's
-       step that sizes up the drivers of pins over their limit found none:
-       the pattern that reads the violators (``slew_drivers`` in
-       ``flow/eco_procs.tcl``) let ``\s`` match the line end after the rule
-       line, so it took the rule for the first violator's name and lost the
-       violator. The T15 and R2 sign-off ECOs both logged ``drivers sized up
-       for slew and capacitance: 0``.
+       step that sizes up the drivers of pins over their limit did not take
+       this driver: the pattern that reads the violators (``slew_drivers``
+       in ``flow/eco_procs.tcl``) let ``\s`` match the line end after the
+       rule line, so it took the rule for the first violator's name and lost
+       the violator. T15's sign-off ECO logged ``drivers sized up for slew
+       and capacitance: 0``, R2's logged 1 (which driver was not read).
+       Correction: this row first said that R2 logged 0 as well; R3's log
+       (below) led to reading R2's again.
    * - record: cell area 5,127.2 against 4,944.3 um2
      - T15r recorded the figures of T15's top, built on the older slice
        views; R2's top carries 1,456 more placed cells (hold and repair
@@ -283,3 +285,154 @@ database (four threads) logged the same swaps and wrote a summary equal to
 T17's line for line, with the slice-edge lines added (+4.64 ps, no swap);
 with the guard raised to 8 ps in a scratch copy it made the same single
 swap (+4.6 to +17.9 ps).
+
+Release run R3 (783e906): release 1.1
+-------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 TOP_THREADS=12
+NUM_THREADS=8`` from a fresh clone at 783e906 with an empty build, on 15
+cores, 11:48 to 16:34 UTC. Commit 783e906 holds the flow of a8c8fba (the
+commits after it change records and the README only). Then ``make handoff``
+(nothing left to do), ``make view_readback NUM_THREADS=8`` (16:35 to 16:39)
+and ``make handoff_manifest RUN=R3``. The mutants ran inside each level's
+sign-off.
+
+The run was interrupted once. At 12:42 the kernel's out-of-memory killer
+stopped the top's first detailed routing (24.8 GB resident) while a trial
+of the sign-off ECO on R2's databases ran beside it on three threads (its
+routing session held 20 GB; the trial was stopped and is not recorded).
+The top's routing had started from the tree stage's database at 12:11;
+``make signoff`` with the same arguments was started again in the same
+clone and build at 12:46, and make took up from the routing stage, with
+every earlier stage's files, the slice's sign-off report among them, left
+as the first start had written them. The tree stage's database is
+byte-equal to R2's, and every stage's summary from routing to the port
+skew stage equals R2's or T17's apart from its runtimes, so the
+interruption changed no figure. Memory, not cores, limits what can run
+beside a top: its detailed routing needs about 25 GB and the sign-off
+ECO's routing session 20 GB, at any thread count, on 47 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Result
+   * - slice flow
+     - 11:48 to 12:03: synthesis 17 s, floorplan to tree 126 s, route 584 s,
+       ECO 25 s, final 19 s, views 238 s
+   * - slice sign-off, ``--release``
+     - ``SIGNOFF PASS vpu_slice: 29 passed; not applicable: frozen,
+       antenna, rebuilt, levels, faults``, 12:07 (about 270 s); figures
+       equal to R2's
+   * - top flow
+     - synthesis to tree 511 s (11:48 to 12:11); route 3,741 s (the second
+       start, 12:46 to 13:49); ECO 2,444 s; clock Vt 388 s; sign-off ECO
+       3,223 s (two routing sessions: the first stopped with DRT-1231, as
+       in R2, and the second routed clean); port skew 103 s; final 79 s;
+       GDS; views 690 s (LEF 26 s, TT 219 s, SS 223 s, FF 202 s)
+   * - top sign-off, ``--release``
+     - ``SIGNOFF PASS vpu: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``, 15:40 to 16:24 (2,651 s, of which DRC 1,010 s)
+   * - own checks, 16:24 to 16:34
+     - ``reset_x``, ``scan_shift_slice``, ``scan_shift_top``,
+       ``bist_netlist``, ``flat_timing`` and ``ir_report`` pass;
+       ``check_targets`` fails the clock spread alone (89.3 ps), so ``make
+       signoff`` ended with status 2
+   * - view readback
+     - ``VIEW_READBACK PASS`` at SS, FF and TT at both levels
+   * - manifest
+     - ``build/vpu/handoff_manifest.csv: 20 files, 7 estimates, run R3,
+       commit 783e906900f5, tree clean``
+
+Figures of sign-off (``build/signoff/*/report.json``)::
+
+    vpu_slice  setup SS +21.775 ps, TT +64.9, FF +81.3; hold FF +0.889 ps, SS +10.1, TT +7.3
+               21.292 mW, cell area 2,731.6 um2, 22,722 placed cells, 20,142 synthesized,
+               1,715 registers, wire 132,663 um, coverage 100% lines and branches,
+               mutants 86.7% of all, 80% of control
+    vpu        setup SS +3.982 ps, TT +96.2, FF +137.0; hold FF +0.311 ps, SS +8.7, TT +5.3
+               122.021 mW, cell area 5,127.2 um2, 38,920 placed cells, 27,571 synthesized,
+               5,073 registers, wire 766,099 um, coverage 99.4% lines and 98.2% branches,
+               mutants 90% of all, 100% of control
+    both       bench cycles cmul 268, add8 524, lookup 524, sum 268, max 524
+
+The top's ``record`` check passed (22 of 22) against the figures that T17
+wrote to ``runs/signoff.csv``; R3's figures equal T17's, since R3's top
+equals R2's up to the sign-off ECO and the port skew stage of 783e906 made
+on it the same changes as T17's. A run with ``--release`` records nothing,
+so ``runs/signoff.csv`` is unchanged.
+
+Flat timing (``build/checks/flat_timing``)::
+
+    func SS:  setup WNS 3.9 ps, hold WNS 3.4 ps    FLAT PASS func SS
+    func FF:  setup WNS 141.5 ps, hold WNS 0.3 ps  FLAT PASS func FF
+    shift SS: hold WNS 3.4 ps                      FLAT PASS shift SS
+    shift FF: hold WNS 0.3 ps                      FLAT PASS shift FF
+
+Port skew stage (``6_port_skew_summary.txt``, excerpt)::
+
+    output_setup_guard_ps 19.91
+    output_setup_before_ps -9.4
+    output_setup_after_ps 20.6
+    output_guard_cells_made_slvt 5
+    flat_hold_shift_ps 16.89
+    flat_hold_before_ps 11.13
+    flat_hold_after_ps 20.01
+    slew_violations_before 1
+    slew_violations_after 0
+    slice_edge_setup_before_ps 4.64
+    slice_edge_cells_made_slvt 0
+    ss_setup_wns_ps 4.0
+    ff_hold_wns_ps 0.3
+
+The sign-off ECO's log equals R2's up to its routing, the size-up step
+included (``drivers sized up for slew and capacitance: 1`` in both), so
+the mended ``slew_drivers`` pattern found nothing more at that point: the
+pin over its slew limit (``u_seq/u_program/place9015/A``) appears only on
+the ECO's routed wires, and the port skew stage's slew mend made its
+driver ``u_control/_1349_`` SLVT (335.1 to 314.2 ps against 320 ps), as in
+T17. The slice-edge guard of 67bec68 did not act (worst edge +4.64 ps at
+the top, above its 3 ps), so flat setup into the slices stays thin (+3.9
+ps, the same path as R2's).
+
+Own checks (``build/signoff_summary``)::
+
+    SCAN_SHIFT PASS: 2 chains, 4332 edges            (slice)
+    SCAN_SHIFT PASS: 14 chains, 4512 edges           (top)
+    BIST_NETLIST PASS: 18 macros, started by pin and by ring command
+    IR PASS   worst VDD 1.706% at u_slice1 at 1.25 times peak (limit 3%)
+    FAIL  clock spread 89.3 ps over the 11330 registers of both levels at SS,
+          474.3 to 563.6 ps, mean 514.1 ps, target at most 50.0 ps
+
+The clock spread is the only miss, open in ``signoff/pending`` as before;
+the top's registers span 500.8 to 563.6 ps, each slice's 40.3 ps.
+
+View readback (a positive difference is the view's slack over the
+netlist's, optimistic)::
+
+    vpu_slice  SS setup +3.6/-1.7, hold +4.0/-1.8 ps; FF setup +2.3/-1.7, hold +2.4/-1.8 ps;
+               TT setup +2.5/-1.5, hold +2.7/-1.5 ps; 655 ports, 0 over the bound
+    vpu        SS setup +6.7/-4.9, hold +6.8/-8.8 ps; FF setup +6.0/-5.9, hold +6.1/-7.5 ps;
+               TT setup +5.9/-5.3, hold +6.0/-7.7 ps; 365 ports, 0 over the bound
+
+the same ranges as R2's (slice -1.8 to +4.0 ps, top -8.8 to +6.8 ps).
+
+Differences from C2, the last clean run with the former views: R3's top is
+built on the derated slice views from the tree on, so the tree, routing and
+the stages after them differ: 38,920 placed cells against 39,070, setup at
+SS +3.98 against +2.89 ps, hold at FF +0.311 against +3.155 ps, 122.02
+against 121.83 mW; the sign-off ECO's hold guard at the input ports and the
+port skew stage's output guard, input hold step, slew mend and slice-edge
+guard are new since C2; the clock spread is 89.3 ps against 120.2 ps,
+with the top's registers at 500.8 to 563.6 ps against C2's 482.7 to
+595.3 ps after the top's tree and clock trims on the new views. The
+slice's figures equal C2's.
+
+R3's final top, with the four slices' own layout, M8 and M9 hidden (drawn
+by ``make layout_picture``; the file is byte-equal to R2's):
+
+.. image:: img/vpu_layout_r3.png
+   :alt: R3's final top with the four slices' own layout, M8 and M9 hidden
+
+Release 1.1 is commit 783e906, tag ``v1.1``, run R3.

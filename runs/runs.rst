@@ -549,6 +549,28 @@ decided something are linked in the last column.
      - 0
      - 5,127
      - :doc:`release_1_1`
+   * - R3
+     - ``vpu_slice``
+     - 783e906, clean clone, empty build (release 1.1, tag ``v1.1``)
+     - ``make signoff`` with ``--release``: PASS, 29 checks; view readback passes
+     - +21.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,732
+     - :doc:`release_1_1`
+   * - R3
+     - ``vpu``
+     - 783e906, clean clone, empty build (release 1.1, tag ``v1.1``); the top's routing started twice after an out-of-memory kill
+     - ``make signoff`` with ``--release``: PASS, 30 checks; flat timing passes (setup +3.9 ps, hold +3.4 ps at SS, +0.3 ps at FF); clock spread 89.3 ps fails ``check_targets``; other own checks and the view readback pass
+     - +3.98
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 5,127
+     - :doc:`release_1_1`
 
 Cell counts
 -----------

@@ -11,7 +11,7 @@ loads the program and the lookup table. It is built in ASAP7 at 1.1 GHz as the
 top `vpu`, which holds four identical hardened slices `vpu_slice` and 18 SRAM
 macros in all.
 
-![the final top of run R2 with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout_r2.png)
+![the final top of run R3, release 1.1, with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout_r3.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -19,94 +19,82 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.1 is not made.** Its run, R2 (`runs/release_1_1.rst`), was one
-clean `make signoff` with `--release` from a fresh clone at commit 56387c5
-with an empty build. It signed the slice off and not the top:
+**Release 1.1 is commit 783e906, tag `v1.1`, run R3** (`runs/release_1_1.rst`):
+one clean `make signoff` with `--release` from a fresh clone at 783e906 with
+an empty build (11:48 to 16:34 UTC on 15 cores; the top's routing was
+started twice, after the kernel's out-of-memory killer stopped the first
+attempt, and the record says how), then `make handoff`, `make
+view_readback` and `make handoff_manifest RUN=R3`:
 
 - `SIGNOFF PASS vpu_slice: 29 passed` under `--release`.
-- `SIGNOFF FAIL vpu: 28 passed; failed: electrical, record`. One pin's slew
-  is over its limit (`u_seq/u_program/place9015/A`, 335.1 ps against 320
-  ps at SS), and the cell area (5,127.2 um2) lies outside 2% of the figure
-  that T15r recorded (4,944.3 um2), which came from a top built on older
-  slice views.
-- Own checks: `reset_x`, both scan shifts, `bist_netlist` and `ir_report`
-  pass; `flat_timing` fails setup in func at SS by 11.4 ps at
-  `m_axis_tvalid`; `check_targets` fails the clock spread (89.3 ps against
-  50 ps). `make signoff` ended with status 2.
-- `make view_readback` on R2's views passes at SS, FF and TT at both levels
-  (slice -1.8 to +4.0 ps, top -8.8 to +6.8 ps, bound 10 ps either way).
-
-Since R2, commit bb6f8d7 mends the slew and flat setup misses at their cause: the
-port skew stage's output guard follows the measured gap between the top's
-registers' mean arrival and both levels' (flat timing counts the output
-budgets from the latter) and may speed the launching register's own clock
-buffers; `slew_drivers` no longer loses the first violator, so the sign-off
-ECO's size-up step sees it; and a slew mend at the end of the port skew
-stage makes such a driver faster. On R2's sign-off ECO database the stage
-gave `m_axis_tvalid` +20.6 ps at the top against a 19.9 ps guard, and the
-slew 314.2 ps. Commit 67bec68 keeps setup into the slices at 3 ps or more
-at the top, since flat timing reads those edges up to 2.2 ps worse than the
-slices' views. Trial run T17 took R2's sign-off ECO database with the
-port skew stage of bb6f8d7 through final, sign-off
-with `--record` and flat timing: `SIGNOFF PASS vpu: 29 passed`, flat
-timing passes in both modes and corners (setup +3.9 ps, hold +3.4 ps at SS,
-+0.3 ps at FF), and the top's figures in `runs/signoff.csv` are now T17's
-(cell area 5,127.23 um2), so that the next release run is judged against a
-top of its own kind (`runs/release_1_1.rst`). T17 is no release: it mixes
-R2's stages with a later port skew stage. The release run must be repeated
-at a later commit.
+- `SIGNOFF PASS vpu: 30 passed` under `--release`.
+- Own checks: `reset_x`, both scan shifts, `bist_netlist`, `flat_timing`
+  (func and shift, SS and FF) and `ir_report` pass; `check_targets` fails
+  the register clock spread alone (89.3 ps against 50 ps), so `make signoff`
+  ended with status 2.
+- `make view_readback` passes at SS, FF and TT at both levels (slice -1.8
+  to +4.0 ps, top -8.8 to +6.8 ps, bound 10 ps either way).
+- The mutants ran in each level's sign-off: slice 86.7% of all and 80% of
+  control, top 90% and 100%.
+- The manifest lists 20 hand-off files with their checksums, run R3 and
+  commit 783e906 with a clean tree.
 
 Release history:
 
 - 1.0: commit b8873ed, tag `v1.0`, run R1 (`runs/release_1_0.rst`); the
   slice signed off, the top not.
-- 1.1: not made; run R2 at 56387c5 signed off the slice and not the top.
+- 1.1: commit 783e906, tag `v1.1`, run R3 (`runs/release_1_1.rst`); both
+  levels signed off under `--release`, flat timing passes, the views read
+  back within 10 ps; the clock spread is open. An earlier attempt, R2 at
+  56387c5, signed off the slice and not the top (one pin's slew, the
+  recorded cell area) and failed flat setup at `m_axis_tvalid`; commits
+  bb6f8d7, 67bec68 and a8c8fba mend those at their cause.
 
 The clean runs C2 (4ee6f0e) and C3 (b7045f2) ended `SIGNOFF PASS` at both
 levels under `--release` with the former views (`runs/top_signoff_eco.rst`);
 their Liberty views read up to 146.6 ps optimistic and should not be used.
-R2's figures differ from C2's where its top was built on the derated slice
+R3's figures differ from C2's where its top was built on the derated slice
 views (tree, routing and every stage after them: 38,920 placed cells
-against 39,070, setup +3.94 against +2.89 ps, hold +0.311 against +3.155
-ps, 122.02 against 121.83 mW) and where the sign-off ECO's hold guard at the
-input ports and the port skew stage's input hold step are new.
+against 39,070, setup +3.98 against +2.89 ps, hold +0.311 against +3.155
+ps, 122.02 against 121.83 mW, clock spread 89.3 against 120.2 ps) and where
+the sign-off ECO's hold guard at the input ports and the port skew stage's
+output guard, input hold step, slew mend and slice-edge guard are new. The
+slice's figures equal C2's.
 
-Closed: both levels' views pass their readback at SS, FF and TT (R2); the
-slice's sign-off under `--release` (R2); flat timing's hold at both
-corners and modes (R2, the input hold that T15 failed); `ir_report` at 1.25
-times peak; BIST, scan shift and reset simulations on the final netlists;
-the BIST run with a stuck program memory bit (`mbist_fail` stuck at 0 is
-caught).
+Closed: both levels' sign-off under `--release` and flat timing in both
+modes and corners (R3); both levels' views pass their readback at SS, FF
+and TT (R3); `ir_report` at 1.25 times peak; BIST, scan shift and reset
+simulations on the final netlists; the BIST run with a stuck program memory
+bit (`mbist_fail` stuck at 0 is caught).
 
-Open (in `signoff/pending` with their figures and causes):
+Open (in `signoff/pending` with its figures and cause):
 
-- The top's sign-off in R2: slew at one pin and the recorded cell area;
-  flat timing's setup at SS at `m_axis_tvalid` (-11.4 ps). Mended in
-  bb6f8d7 and passing in trial run T17 on R2's database; a clean release
-  run has not shown it, so release 1.1 is open.
-- The register clock spread over both levels, 89.3 ps at SS in R2 against
+- The register clock spread over both levels, 89.3 ps at SS in R3 against
   50 ps (C2 and C3 120.2 ps).
-- Weakness: flat setup into the slices is thin (R2 +3.9 ps into `u_slice2`,
-  T15 +0.1 ps into `u_slice3`); the slice views read those edges up to 2.2
-  ps better than flat timing. The 3 ps guard of 67bec68 has not yet acted
-  in a run (R2's worst edge was +4.6 ps at the top).
+- Weakness: flat setup into the slices is thin (R3 +3.9 ps into
+  `u_slice2`); the slice views read those edges up to 2.2 ps better than
+  flat timing. The 3 ps guard of 67bec68 did not act in R3 (worst edge
+  +4.64 ps at the top).
+- Weakness: the top's detailed routing needs about 25 GB and the sign-off
+  ECO's routing 20 GB whatever the thread count, so a machine of 47 GB runs
+  one top at a time.
 
 CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-56387c5, 67bec68 and a8c8fba; the commits after a8c8fba change records and
-the README only.
+56387c5, 67bec68 and a8c8fba; the commits after a8c8fba change records,
+the README and one comment.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
 closed with the reset (7b083ee), the registers that the rtl check could not
 match (6fc1e1f), and the output FIFO's two output registers (48731cc).
 
-Every figure of the table comes from run R2 (commit 56387c5, clean clone,
-`make signoff` with `--release`, then `make view_readback`), which is not a
-release: the top's sign-off failed.
+Every figure of the table comes from run R3 (commit 783e906, clean clone,
+`make signoff` with `--release`, then `make view_readback`), the run of
+release 1.1.
 
-| Target (specification) | Measured in R2 |
+| Target (specification) | Measured in R3 |
 |---|---|
-| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice +21.8 ps at SS (signed off); top +3.94 ps at SS, +86.7 ps at TT, +131.7 ps at FF (not signed off: electrical and record); flat across both levels -11.4 ps at SS (`m_axis_tvalid`), fails |
+| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice +21.8 ps at SS, +64.9 ps at TT, +81.3 ps at FF; top +3.98 ps at SS, +96.2 ps at TT, +137.0 ps at FF; flat across both levels +3.9 ps at SS, +141.5 ps at FF |
 | hold at SS and FF, 8 ps uncertainty | slice +0.889 ps (FF); top +0.311 ps (FF), +8.7 ps (SS); flat +3.4 ps (SS) and +0.3 ps (FF) in func and shift |
 | scan shift mode at 100 MHz | both levels' shift mode met in sign-off; every chain shifts in simulation on the final netlists: the top's 14 chains (4,512 edges) and the slice's 2 (4,332 edges) |
 | `cmul_cycles` at most 270 | 268 |
