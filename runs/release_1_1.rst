@@ -429,6 +429,32 @@ with the top's registers at 500.8 to 563.6 ps against C2's 482.7 to
 595.3 ps after the top's tree and clock trims on the new views. The
 slice's figures equal C2's.
 
+``make handoff_manifest RUN=R3`` (``build/vpu/handoff_manifest.csv``;
+the checksums cut to 12 digits here; "est." marks a file that the manifest
+marks as an estimate, since it rests on the SRAMs' typical-only views)::
+
+    level      view       condition    path                              bytes        sha256
+    vpu_slice  gds                     build/vpu_slice/final.gds          38,304,238  5e030e14e974
+    vpu_slice  lef                     build/vpu_slice/vpu_slice.lef         101,477  cb51908fab59
+    vpu_slice  liberty    SS           build/vpu_slice/vpu_slice_ss.lib    1,991,475  2a96f77c0d90  est.
+    vpu_slice  liberty    TT           build/vpu_slice/vpu_slice_tt.lib    1,983,191  7c9048f5d0ad  est.
+    vpu_slice  liberty    FF           build/vpu_slice/vpu_slice_ff.lib    1,973,532  5bd01f076891  est.
+    vpu_slice  netlist                 build/vpu_slice/final.v             4,246,883  126d4a059e84
+    vpu_slice  spef       SS TT FF     build/vpu_slice/final.spef         35,272,074  f5a305981a2d
+    vpu_slice  sdc        func         build/vpu_slice/final.sdc             294,081  cfce27d8e21b
+    vpu_slice  sdc        shift        build/vpu_slice/final_shift.sdc       257,948  967aac9af97b
+    vpu        gds                     build/vpu/final.gds               224,601,672  61f3041662d0
+    vpu        lef                     build/vpu/vpu.lef                      63,211  9c1c6a03bf0a
+    vpu        liberty    SS           build/vpu/vpu_ss.lib                1,132,733  e1588d0f7c1b  est.
+    vpu        liberty    TT           build/vpu/vpu_tt.lib                1,128,097  365fe982eab5  est.
+    vpu        liberty    FF           build/vpu/vpu_ff.lib                1,124,392  5b88a4559bb3  est.
+    vpu        netlist                 build/vpu/final.v                   7,179,269  c6b2b5e2c96d
+    vpu        spef       SS TT FF     build/vpu/final.spef              118,268,773  011d896be852
+    vpu        sdc        func         build/vpu/final.sdc                   200,223  1a61991015c2
+    vpu        sdc        shift        build/vpu/final_shift.sdc             192,376  6f3ee1e13f9a
+    vpu        bump_map                build/vpu/vpu_bump_map.csv              1,034  f68061073edb
+    vpu        ir_report  1.25 x peak  build/vpu/ir_report.txt                 2,586  7c208d0394e1  est.
+
 R3's final top, with the four slices' own layout, M8 and M9 hidden (drawn
 by ``make layout_picture``; the file is byte-equal to R2's):
 

@@ -80,8 +80,9 @@ Open (in `signoff/pending` with its figures and cause):
   one top at a time.
 
 CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-56387c5, 67bec68 and a8c8fba; the commits after a8c8fba change records,
-the README and one comment.
+a8c8fba and at 8aeca76, the commit that records R3; the commits between
+them change records and the README only, and the commit after 8aeca76 adds
+the manifest excerpt to the record and this line.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
