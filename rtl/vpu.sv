@@ -62,6 +62,7 @@ module vpu (
   logic         block_open;
   logic [9:0]   fill_len;
   logic         bist_active;
+  logic         bist_pending;
   logic         pm_ext_en;
   logic         pm_ext_ce;
   logic         pm_ext_we;
@@ -120,6 +121,7 @@ module vpu (
     .block_open      (block_open),
     .fill_len        (fill_len),
     .bist_active     (bist_active),
+    .bist_pending    (bist_pending),
     .pm_ext_en       (pm_ext_en),
     .pm_ext_ce       (pm_ext_ce),
     .pm_ext_we       (pm_ext_we),
@@ -176,6 +178,7 @@ module vpu (
     .fill_started   (fill_started),
     .drain_done     (drain_done),
     .bist_active    (bist_active),
+    .bist_pending   (bist_pending),
     .stream_idle    (stream_idle),
     .overflow       (overflow),
     .overflow_clear (overflow_clear),

@@ -11,6 +11,7 @@ module vpu_core_regs (
   output logic [31:0]  cmd_read_data,
   input  logic         mbist_start,
   output logic         bist_start,
+  output logic         bist_pending,
   input  logic         bist_active,
   input  logic         bist_done,
   input  logic         bist_fail,
@@ -81,7 +82,11 @@ module vpu_core_regs (
   logic        access_table;
   logic        mbist_start_last;
   logic        pin_request;
+  logic        pin_request_next;
   logic        pin_taken;
+  logic        command_bist_next;
+  logic        bist_start_next;
+  logic        seq_halted;
   logic        bist_busy;
   logic        load_allowed;
   logic        bist_allowed;
@@ -98,8 +103,11 @@ module vpu_core_regs (
 
   // bist_start counts as busy so that a second start cannot slip in before bist_active rises
   assign bist_busy    = bist_active || bist_start;
-  assign load_allowed = seq_idle && !bist_busy;
-  assign bist_allowed = seq_idle && stream_idle && !bist_busy;
+
+  // the sequencer leaves its halt one edge after seq_start, so an issued start counts as running
+  assign seq_halted   = seq_idle && !seq_start;
+  assign load_allowed = seq_halted && !bist_busy;
+  assign bist_allowed = seq_halted && stream_idle && !bist_busy;
 
   assign control_bist    = cmd_write_data[CTRL_BIST] && bist_allowed;
   assign control_start   = cmd_write_data[CTRL_START] && !seq_running && !bist_busy && !control_bist;
@@ -110,15 +118,26 @@ module vpu_core_regs (
     mbist_start_last <= mbist_start;
   end
 
-  assign pin_taken = state == IDLE && !cmd_valid && pin_request;
+  assign pin_taken        = state == IDLE && !cmd_valid && pin_request;
+  assign pin_request_next = (mbist_start && !mbist_start_last) || (pin_request && !pin_taken);
 
   always_ff @(posedge clk) begin
     if (rst)
       pin_request <= 1'b0;
-    else if (mbist_start && !mbist_start_last)
-      pin_request <= 1'b1;
-    else if (pin_taken)
-      pin_request <= 1'b0;
+    else
+      pin_request <= pin_request_next;
+  end
+
+  // hold the stream input closed from a request until BIST runs or the start is
+  // refused, so that the decision sees every beat the port has taken
+  assign command_bist_next = state == IDLE && cmd_valid && is_ctrl && cmd_write_data[CTRL_BIST];
+  assign bist_start_next   = (pin_taken && bist_allowed) || (state == CONTROL && control_bist);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bist_pending <= 1'b0;
+    else
+      bist_pending <= pin_request_next || command_bist_next || bist_start_next;
   end
 
   // readable core registers

@@ -25,6 +25,7 @@ module vpu_stream (
   output logic         fill_started,
   output logic         drain_done,
   input  logic         bist_active,
+  input  logic         bist_pending,
   output logic         stream_idle,
   output logic         overflow,
   input  logic         overflow_clear,
@@ -56,6 +57,7 @@ module vpu_stream (
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tready (s_axis_tready),
     .bist_active   (bist_active),
+    .bist_pending  (bist_pending),
     .rot_fire      (rot_fire),
     .rot_flush     (rot_flush),
     .drain_issue   (drain_issue),
@@ -116,8 +118,6 @@ module vpu_stream (
   assign strm_addr  = {access_addr[1], access_addr[1], access_addr[0], access_addr[0]};
   assign strm_wdata = {fill_data, fill_data};
 
-  always_ff @(posedge clk) begin
-    stream_idle <= !block_open && buffer_empty && drain_done && output_empty;
-  end
+  assign stream_idle = !block_open && buffer_empty && drain_done && output_empty;
 
 endmodule

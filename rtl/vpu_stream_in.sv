@@ -8,6 +8,7 @@ module vpu_stream_in (
   input  logic         s_axis_tlast,
   output logic         s_axis_tready,
   input  logic         bist_active,
+  input  logic         bist_pending,
   input  logic         rot_fire,
   input  logic         rot_flush,
   input  logic         drain_issue,
@@ -68,7 +69,7 @@ module vpu_stream_in (
     .rst      (core_rst),
     .hold     (bist_active),
     .in_data  ({s_axis_tlast, s_axis_tdata}),
-    .in_valid (s_axis_tvalid && !bist_active),
+    .in_valid (s_axis_tvalid && !bist_active && !bist_pending),
     .in_ready (skid_ready),
     .out_data ({port_last, port_data}),
     .out_valid(port_valid),
@@ -78,7 +79,7 @@ module vpu_stream_in (
   // ready falls at the first reset edge, because the skid buffer is cleared
   // there, and as soon as BIST is requested; the skid buffer then takes no beat
   // either, although its own ready is a cycle behind
-  assign s_axis_tready = skid_ready && !core_rst && !bist_active;
+  assign s_axis_tready = skid_ready && !core_rst && !bist_active && !bist_pending;
   assign port_fire     = s_axis_tvalid && s_axis_tready;
 
   assign accept   = port_valid && port_ready;

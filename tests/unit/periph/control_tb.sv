@@ -62,6 +62,7 @@ module control_tb;
   logic         block_open;
   logic [9:0]   fill_len;
   logic         bist_active;
+  logic         bist_pending;
   logic         pm_ext_en;
   logic         pm_ext_ce;
   logic         pm_ext_we;
@@ -127,6 +128,7 @@ module control_tb;
     .block_open      (block_open),
     .fill_len        (fill_len),
     .bist_active     (bist_active),
+    .bist_pending    (bist_pending),
     .pm_ext_en       (pm_ext_en),
     .pm_ext_ce       (pm_ext_ce),
     .pm_ext_we       (pm_ext_we),

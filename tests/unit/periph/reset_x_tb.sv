@@ -9,6 +9,7 @@ module reset_x_tb;
   logic         core_rst;
   logic         both_rst;
   logic         bist_active;
+  logic         bist_pending;
   logic         ring_in_ready;
   logic         ring_out_valid;
   logic         ring_out_sof;
@@ -98,6 +99,7 @@ module reset_x_tb;
     .block_open      (block_open),
     .fill_len        (fill_len),
     .bist_active     (bist_active),
+    .bist_pending    (bist_pending),
     .pm_ext_en       (pm_ext_en),
     .pm_ext_ce       (pm_ext_ce),
     .pm_ext_we       (pm_ext_we),
@@ -139,6 +141,7 @@ module reset_x_tb;
     .fill_started   (fill_started),
     .drain_done     (drain_done),
     .bist_active    (bist_active),
+    .bist_pending   (bist_pending),
     .stream_idle    (stream_idle),
     .overflow       (overflow),
     .overflow_clear (overflow_clear),
@@ -147,7 +150,7 @@ module reset_x_tb;
   );
 
   // control outputs of both modules
-  wire [47:0] controls = {core_rst, both_rst, bist_active, ring_in_ready, ring_out_valid, ring_out_sof, mbist_done,
+  wire [48:0] controls = {core_rst, both_rst, bist_active, bist_pending, ring_in_ready, ring_out_valid, ring_out_sof, mbist_done,
                           mbist_fail, slice_bist_start, seq_start, seq_halt, seq_err_clear, seq_err_set, overflow_clear,
                           pm_ext_en, pm_ext_ce, pm_ext_we, tb_ext_en, tb_ext_ce, tb_ext_we, s_axis_tready, m_axis_tvalid,
                           m_axis_tlast, strm_en, strm_we, fill_done, fill_started, drain_done, stream_idle, overflow,

@@ -27,6 +27,7 @@ module stream_tb;
   logic         fill_started;
   logic         drain_done;
   logic         bist_active;
+  logic         bist_pending;
   logic         stream_idle;
   logic         overflow;
   logic         overflow_clear;
@@ -62,6 +63,7 @@ module stream_tb;
     .fill_started   (fill_started),
     .drain_done     (drain_done),
     .bist_active    (bist_active),
+    .bist_pending   (bist_pending),
     .stream_idle    (stream_idle),
     .overflow       (overflow),
     .overflow_clear (overflow_clear),
@@ -509,6 +511,7 @@ module stream_tb;
     rot_flush       = 1'b0;
     rot_drain_beats = '0;
     bist_active     = 1'b0;
+    bist_pending    = 1'b0;
     overflow_clear  = 1'b0;
     stream_set      = 2'd3;
     model_open      = 1'b0;
@@ -574,12 +577,29 @@ module stream_tb;
         end
       end
       "bist": begin
+        // a refused request closes the port for a few cycles in the middle of a block
         block_lengths = '{64};
+        wait (accepted_beats >= 20);
+        @(negedge clk);
+        bist_pending = 1'b1;
+        repeat (3) begin
+          @(negedge clk);
+          if (s_axis_tready)
+            fail("s_axis_tready while a BIST request is pending");
+        end
+        bist_pending = 1'b0;
         drain_last(100000);
+
+        // an accepted request: pending for a cycle, then BIST
         wait (stream_idle);
         @(negedge clk);
-        bist_active = 1'b1;
+        bist_pending = 1'b1;
         block_lengths = '{50};
+        @(negedge clk);
+        if (s_axis_tready)
+          fail("s_axis_tready while a BIST request is pending");
+        bist_active  = 1'b1;
+        bist_pending = 1'b0;
         @(negedge clk);
         repeat (200) begin
           if (s_axis_tready)
