@@ -309,14 +309,13 @@ domain's reset, and both cases pass. The testbench reports that edge as edge
 5, because Verilator applies its reset assignment before the port check at
 the edge that drives it, so that edge counts as the first.
 
-The specification states no outcome for the following, and the testbench
-does not judge them. Frames that are in the ring node, or held at
-``ring_out``, when a ring reset begins are forgotten by the testbench, which
-judges only frames sent after the reset. Whether a core command that is
-pending when a ring reset begins is executed is left open, so the testbench
-sends a read there. The number of cycles for which the core stays in reset
-after ``rst_n`` rises is bounded only from below, so a core command sent in
-the first cycle may be answered with status 1 or 0. An ``mbist_start`` rise
-during a reset or in the first cycle after one is not tested. Whether a core
-reset alone clears ``CYCLES``, the accumulators or ``FILL_LEN`` is not
-stated, and is not checked.
+The testbench does not judge the following. Frames that are in the ring node,
+or held at ``ring_out``, when a ring reset begins are forgotten by the
+testbench, which judges only frames sent after the reset. The only core
+command that it sends around a ring reset is a read, so whether a pending
+command is executed does not show. The number of cycles for which the core
+stays in reset after ``rst_n`` rises is bounded only from below, so a core
+command sent in the first cycle may be answered with status 1 or 0. An
+``mbist_start`` rise during a reset or in the first cycle after one is not
+tested. That a core reset alone clears ``CYCLES``, the accumulators and
+``FILL_LEN`` is not checked.

@@ -165,9 +165,12 @@ Clocks
 
 ``clk`` and ``ring_clk`` are asynchronous. Every crossing between them goes
 through a four-phase handshake with two-flop synchronizers, so the block needs
-no phase relation and no frequency ratio between them. Each crossing is held
-to one ``clk`` period of data path, well inside the two destination cycles of
-its synchronized request. Both clocks must run for either reset to end (see
+no phase relation between them. A ring reset can clear a command's fields one
+``ring_clk`` period after its request rose, and the core takes them up to four
+``clk`` periods after that rise, so the ``clk`` period must be less than a
+quarter of the ``ring_clk`` period. Each crossing is held to one ``clk``
+period of data path, well inside the two destination cycles of its
+synchronized request. Both clocks must run for either reset to end (see
 Resets).
 
 The port budgets count from the clock arrival at a reference register, the
@@ -648,7 +651,7 @@ in the top over the program memory and the lookup table, also in parallel.
    * - ``mbist_done``
      - out
      - rises when all five engines have finished, and holds until the next
-       start or core reset
+       accepted BIST start or core reset
    * - ``mbist_fail``
      - out
      - with ``mbist_done``, high if any macro failed

@@ -172,11 +172,14 @@ Stream input
 A transfer takes place on a rising edge of ``clk`` with ``s_axis_tvalid`` and
 ``s_axis_tready`` both high. ``s_axis_tready`` is low from the first edge at
 which the core logic is in reset until the synchronizer cycles after the reset
-are over, from the fourth edge at which ``mbist_start`` is sampled high (or
-once the BIST command reaches the core) until BIST ends, and while the fill has to wait: for the
-drain to read a beat, or for a rotation after a complete fill. The port's skid
-buffer holds up to two beats beyond those written, so after a complete fill at
-most two beats of the next block are taken before ``s_axis_tready`` falls.
+are over, from the second edge at which ``mbist_start`` is sampled high (or
+the edge after the one at which the core takes a BIST command) until the
+start is refused or BIST ends, and while the fill has to wait: for the drain
+to read a beat, or for a rotation after a complete fill. The BIST start is
+decided with the port closed, so it counts every beat already taken. The
+port's skid buffer holds up to two beats beyond those written, so after a
+complete fill at most two beats of the next block are taken before
+``s_axis_tready`` falls.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +305,8 @@ through a core reset. Core registers are reached over the command handshake.
    * - 0x0005
      - ``PROG_DATA``
      - RW
-     - ring, core at the row's last word
+     - ring for words 0 to 2 of a write, core for the last word's write and
+       for every read
      - 31:0, word k of the row
    * - 0x0006
      - ``TABLE_ADDR``
@@ -312,7 +316,8 @@ through a core reset. Core registers are reached over the command handshake.
    * - 0x0007
      - ``TABLE_DATA``
      - RW
-     - ring, core at the row's last word
+     - ring for words 0 to 6 of a write, core for the last word's write and
+       for every read
      - 31:0, word k of the row
    * - 0x0008
      - ``SCRATCH``
@@ -354,7 +359,7 @@ through a core reset. Core registers are reached over the command handshake.
      - ``FILL_LEN``
      - R
      - core
-     - 9:0, beats of the last complete fill
+     - 9:0, beats of the fill that the last rotation took
    * - 0x0017
      - ``BIST_FAIL``
      - R
@@ -376,12 +381,15 @@ Register bits above a field read as zero, so ``START_PC`` written with
 0xFFFF_FD55 reads 0x155. A read of the write-only ``CTRL`` returns zero with
 status 0. A read that is not done (status 1, 2 or 3) returns zero data, and a
 write always returns its data beat. Address bits 15:5 must be zero, else the
-answer has status 3. An answer keeps the write bit, the reserved bits and the
-address of its request, and frames leave a node in the order in which they
-arrived. A beat without ``sof`` where a header is expected is forwarded
-unchanged. ``CYCLES``, the accumulators, ``ACC_INDEX``, ``FILL_LEN`` and
-``BIST_FAIL`` read zero after a reset of both domains. ``STATUS`` bit 1 is set
-when the sequencer is halted with no write outstanding.
+answer has status 3. The node answers an unknown address, a write to a
+read-only register and a read of ``CTRL`` itself, with status 3, or 0 for the
+``CTRL`` read, also while the core is in reset. An answer keeps the write bit,
+the reserved bits and the address of its request, and frames leave a node in
+the order in which they arrived. A beat without ``sof`` where a header is
+expected is forwarded unchanged. ``CYCLES``, the accumulators, ``ACC_INDEX``,
+``FILL_LEN`` and ``BIST_FAIL`` read zero after a reset of both domains.
+``STATUS`` bit 1 is set when the sequencer is halted with no write
+outstanding.
 
 A ``CTRL`` write with several bits acts in this order: clear and halt, then
 the BIST start, then the start one cycle later. A start in the same write as an
@@ -412,6 +420,9 @@ Where requests can meet on one resource, the outcome is as follows.
        unfinished or the output FIFO is not empty
      - refused with error code 5 (and status 2 for a command); ``mbist_done``
        and ``mbist_fail`` are unchanged
+   * - BIST start while a complete fill waits for a rotation
+     - BIST starts. The march overwrites the fill, and the next rotation takes
+       the stream set with that fill's length.
    * - start command during BIST or while running
      - refused with status 2
    * - rotation while writes to a moved set are in flight

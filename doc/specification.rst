@@ -372,7 +372,7 @@ order:
      - negates each part
 
 The parts then lie in [-32768, 32768] and need 17 bits, since the absolute
-value or negation of -32768 is 32768. Products and sums stay below 2^31 in
+value or negation of -32768 is 32768. Products and sums reach at most 2^31 in
 magnitude and fit the 34-bit results.
 
 Downscale and saturation
@@ -486,8 +486,8 @@ logical 0 takes the stream set, and if R is not 0, logical R takes the old
 logical 0. The drain then sends D beats (0 to 512) of the new stream set from
 word 0, and the fill starts again behind the drain. A flush rotation that did
 not wait for a fill records a fill length of zero, and a flush rotation that
-finds the fill complete acts as an ordinary one. ``FILL_LEN`` changes when a
-fill completes.
+finds the fill complete acts as an ordinary one. ``FILL_LEN`` changes only at
+a rotation, to the length of the fill that the rotation takes.
 
 A loop that processes one block per pass is ``ROT 2, 0, D`` then the vector
 instructions that read logical 0 and write logical 2. The last results of a
@@ -505,10 +505,11 @@ by successive instructions land in issue order and need no wait.
 Loops and jumps
 ~~~~~~~~~~~~~~~
 
-Two loop counters of 12 bits are loaded by ``LOOP``. ``DJNZ`` decrements the
-named counter and jumps if the result is not zero, so a count of n runs the
-body n times. A counter at zero wraps to 4,095. The program counter wraps from
-1,023 to 0. A jump costs two cycles of fetch.
+Two loop counters of 12 bits are loaded by ``LOOP``. Both are 0 after reset,
+and a start leaves them as they are. ``DJNZ`` decrements the named counter and
+jumps if the result is not zero, so a count of n runs the body n times. A
+counter at zero wraps to 4,095. The program counter wraps from 1,023 to 0. A
+jump costs two cycles of fetch.
 
 When a ``Z`` generator repeats an address, the same word is written again and
 the last write stands. The ``MAX`` index is the element's position in the
@@ -532,8 +533,9 @@ Errors
 
 Codes 1 to 4 come from the program. Such an error halts the sequencer, which
 keeps the code and the program counter of the instruction until the next start
-or a clear command. Codes 5 and 6 come from refused commands. They are
-recorded the same way but leave a running program running.
+or a clear command. Codes 5 and 6 come from refused commands and are kept the
+same way. They leave a running program running, and the error program counter
+that they record is free.
 
 .. list-table::
    :header-rows: 1
@@ -1035,14 +1037,15 @@ Every SRAM has a BIST collar. Five engines run March C-
 solid background: one in each slice over its four banks in parallel and one in
 the top over the program memory and the lookup table. ``mbist_start``, or the
 BIST start command, starts all five. BIST starts only while the sequencer is
-halted and both stream ports are idle (no input block open, drain finished and
-output FIFO empty). A start at any other time is refused with error code 5.
-During BIST ``s_axis_tready`` and ``m_axis_tvalid`` are held low.
+halted and both stream ports are idle (no input block open, no beat waiting in
+the input's port buffer, drain finished and output FIFO empty). A start at
+any other time is refused with error code 5. During BIST ``s_axis_tready`` and
+``m_axis_tvalid`` are held low.
 ``mbist_done`` rises when all five have finished and ``mbist_fail`` shows
-whether any macro failed. Both hold until the next start or core reset. The
-failing macros are readable over the ring. The sequencer stays halted
-afterwards, because the program memory and the table then hold test patterns
-and must be reloaded.
+whether any macro failed. Both hold until the next accepted BIST start or core
+reset. The failing macros are readable over the ring. The sequencer stays
+halted afterwards, because the program memory and the table then hold test
+patterns and must be reloaded.
 
 Floorplan
 ---------

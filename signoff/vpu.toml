@@ -67,7 +67,7 @@ reason = "The core holds the acknowledge high until it sees the request fall. Th
 scheme = "qualified"
 from = ["u_control.u_ring_node.cmd_address", "u_control.u_ring_node.cmd_write", "u_control.u_ring_node.cmd_write_data", "u_control.u_ring_node.cmd_row", "u_control.u_ring_node.cmd_word", "u_control.u_ring_regs.start_pc"]
 to = ["u_control.u_cmd_cdc.core_address", "u_control.u_cmd_cdc.core_write", "u_control.u_cmd_cdc.core_write_data", "u_control.u_cmd_cdc.core_row", "u_control.u_cmd_cdc.core_word", "u_control.u_cmd_cdc.core_start_pc"]
-reason = "The command fields and start_pc are enabled into the core once, on the cycle after u_request_sync shows the request. The ring node holds them from raising the request until the acknowledge returns, because ring_in_ready stays low while a command is pending. A ring reset clears start_pc only together with the request, at least one ring_clk period (10 ns) after the request rose, and the core, when out of reset, takes the fields within four clk cycles of that rise. Covered by test=ring, cases 'back-to-back frames' and 'ring registers' (Design review, R3)."
+reason = "The command fields and start_pc are enabled into the core once, on the cycle after u_request_sync shows the request. The ring node holds them from raising the request until the acknowledge returns, because ring_in_ready stays low while a command is pending. A ring reset clears start_pc only together with the request, at least one ring_clk period (10 ns) after the request rose, and the core, when out of reset, takes the fields within four clk cycles of that rise, so the clk period must be less than a quarter of the ring_clk period. Covered by test=ring, cases 'back-to-back frames' and 'ring registers' (Design review, R3)."
 
 [[crossing]]
 scheme = "qualified"
