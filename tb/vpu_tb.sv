@@ -2005,6 +2005,350 @@ module vpu_tb;
     bist_finds_stuck_bit();
   endtask
 
+  // BIST start against the stream input and a start command
+  localparam int unsigned RACE_BLOCK_BEATS = 32;
+  localparam int unsigned RACE_FILL_BEATS = 4;
+
+  bit              race_watch = 1'b0;
+  logic            race_done_last = 1'b0;
+  bit              race_bist_started = 1'b0;
+  bit              race_bist_ended = 1'b0;
+  bit              race_fail_seen = 1'b0;
+  int unsigned     race_taken = 0;
+  int unsigned     race_taken_before_end = 0;
+  longint unsigned race_start_cycle = 0;
+  string           race_check;
+
+  typedef logic [128:0] beat_list_t [$];
+
+  // mbist_done is high before every race, so its fall marks the start of BIST
+  always @(posedge clk) begin
+    if (race_watch) begin
+      if (race_done_last && !mbist_done && !race_bist_started) begin
+        race_bist_started = 1'b1;
+        race_start_cycle = case_cycle();
+      end
+      if (race_bist_started && !race_bist_ended && mbist_done) begin
+        race_bist_ended = 1'b1;
+        race_taken_before_end = race_taken;
+      end
+      if (mbist_fail)
+        race_fail_seen = 1'b1;
+      if (s_axis_tvalid_pin && s_axis_tready)
+        race_taken++;
+    end
+    race_done_last = mbist_done;
+  end
+
+  task automatic race_begin(string what);
+    name_case(what);
+    u_sink.clear(what);
+    case_origin = clk_count;
+    if (!mbist_done || mbist_fail)
+      error($sformatf("mbist_done %b and mbist_fail %b before the race, expected 1 and 0", mbist_done, mbist_fail));
+    race_bist_started = 1'b0;
+    race_bist_ended = 1'b0;
+    race_fail_seen = 1'b0;
+    race_taken = 0;
+    race_taken_before_end = 0;
+    race_watch = 1'b1;
+  endtask
+
+  task automatic race_end(bit bist_ran);
+    race_watch = 1'b0;
+    if (!bist_ran && race_bist_started)
+      error($sformatf("mbist_done fell at cycle %0d after the start was taken as refused", race_start_cycle));
+    if (race_fail_seen)
+      error("mbist_fail rose");
+  endtask
+
+  // either BIST ran and no beat was taken before it ended, or the start was refused with error
+  // code 5 and mbist_done and mbist_fail kept their values
+  task automatic race_outcome(output bit bist_ran);
+    repeat (30)
+      @(posedge clk);
+    bist_ran = race_bist_started;
+    if (bist_ran) begin
+      bist_window = 1'b1;
+      status_expect_masked(32'h1ff3, STATUS_BIST_BUSY | STATUS_HALTED, "during BIST");
+      wait_bist_done("after BIST");
+      if (race_taken_before_end != 0)
+        error($sformatf("%0d input beats taken before BIST ended, BIST started at cycle %0d", race_taken_before_end,
+                        race_start_cycle));
+    end else begin
+      status_expect_masked(32'h1ff3, STATUS_HALTED | STATUS_BIST_DONE | 32'h0050, "BIST start refused");
+      if (!mbist_done || mbist_fail)
+        error($sformatf("mbist_done %b and mbist_fail %b after a refused start", mbist_done, mbist_fail));
+      clear_errors_in_status();
+    end
+  endtask
+
+  // offers a block at the fifth negedge and raises mbist_start for eight edges, so that its first
+  // sampled-high edge lies offset edges after the one that can take the block's first beat
+  task automatic race_pin_against(logic [128:0] beats [$], int offset);
+    @(negedge clk);
+    for (int c = 0; c <= 13 + offset; c++) begin
+      if (c == 4)
+        foreach (beats[n])
+          u_source.push(beats[n]);
+      if (c == 5 + offset)
+        mbist_start <= 1'b1;
+      if (c == 13 + offset)
+        mbist_start <= 1'b0;
+      @(negedge clk);
+    end
+  endtask
+
+  // the command races count their delays from the first clk edge that sees the header on ring_in
+  task automatic wait_header(header_t header);
+    int unsigned waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(ring_in_valid && ring_in_sof && ring_in_data == 32'(header)) && waited < 20000);
+    if (waited >= 20000)
+      error($sformatf("header %h never offered on ring_in", header));
+  endtask
+
+  task automatic race_drain(logic [128:0] expected [$], logic [31:0] words [$]);
+    logic [31:0] status;
+    load_words(0, words);
+    ring_write(REG_START_PC, 32'h0, ANSWER_DONE);
+    foreach (expected[n])
+      u_sink.expected.push_back(expected[n]);
+    ring_write(REG_CTRL, CTRL_START, ANSWER_DONE);
+    case_origin = clk_count;
+    echo_drain(4000);
+    wait_halted(4000, status);
+    status_expect_masked(32'h1ff3, STATUS_HALTED | STATUS_BIST_DONE, "after the drain");
+  endtask
+
+  function automatic beat_list_t race_block(int unsigned beats);
+    beat_list_t block;
+    for (int n = 0; n < beats; n++)
+      block.push_back({n == beats - 1, random_beat()});
+    return block;
+  endfunction
+
+  function automatic string race_result(bit bist_ran);
+    if (bist_ran)
+      return "BIST ran";
+    return "BIST refused";
+  endfunction
+
+  task automatic race_verdict(int unsigned ran, int unsigned refused, int unsigned errors_before);
+    name_case(race_check);
+    $display("RACE %s: BIST ran %0d times, refused %0d times", race_check, ran, refused);
+    if (ran == 0 || refused == 0)
+      error("the sweep reached only one of the two outcomes");
+    end_check(errors_before);
+  endtask
+
+  task automatic race_pin_block();
+    logic [128:0] block [$];
+    logic [31:0]  words [$];
+    int unsigned  errors_before;
+    int unsigned  ran;
+    int unsigned  refused;
+    bit           bist_ran;
+    errors_before = all_errors();
+    race_check = "mbist_start at the first beat of a block";
+    begin_check(race_check);
+    words = '{rot(2, 1'b0, 0), rot(0, 1'b1, RACE_BLOCK_BEATS), HALT};
+    ran = 0;
+    refused = 0;
+    for (int offset = -4; offset <= 4; offset++) begin
+      race_begin($sformatf("mbist_start %0d edges after beat 0", offset));
+      block = race_block(RACE_BLOCK_BEATS);
+      race_pin_against(block, offset);
+      race_outcome(bist_ran);
+      wait_taken(2000);
+      race_drain(block, words);
+      race_end(bist_ran);
+      $display("RACE %s: %s", current_case, race_result(bist_ran));
+      if (bist_ran)
+        ran++;
+      else
+        refused++;
+    end
+    race_verdict(ran, refused, errors_before);
+  endtask
+
+  task automatic race_command_block();
+    logic [128:0] block [$];
+    logic [31:0]  words [$];
+    int unsigned  errors_before;
+    int unsigned  ran;
+    int unsigned  refused;
+    bit           bist_ran;
+    header_t      header;
+    logic [2:0]   answer;
+    errors_before = all_errors();
+    race_check = "BIST command at the first beat of a block";
+    begin_check(race_check);
+    words = '{rot(2, 1'b0, 0), rot(0, 1'b1, RACE_BLOCK_BEATS), HALT};
+    header = '{hop: 8'd1, write: 1'b1, status: 3'd0, reserved: 4'd0, address: REG_CTRL};
+    ran = 0;
+    refused = 0;
+    for (int delay = 30; delay <= 44; delay++) begin
+      race_begin($sformatf("block offered %0d cycles after the BIST command", delay));
+      block = race_block(RACE_BLOCK_BEATS);
+      ring_settle();
+      ring_post(1'b1, REG_CTRL, CTRL_BIST, ANSWER_ANY);
+      wait_header(header);
+      repeat (delay - 1)
+        @(posedge clk);
+      @(negedge clk);
+      foreach (block[n])
+        u_source.push(block[n]);
+      ring_settle();
+      answer = u_ring.last_status;
+      race_outcome(bist_ran);
+      if (answer != (bist_ran ? 3'd0 : 3'd2))
+        error($sformatf("BIST command answered with status %0d, and BIST %s", answer, bist_ran ? "ran" : "did not run"));
+      wait_taken(2000);
+      race_drain(block, words);
+      race_end(bist_ran);
+      $display("RACE %s: %s, command answered with status %0d", current_case, race_result(bist_ran), answer);
+      if (bist_ran)
+        ran++;
+      else
+        refused++;
+    end
+    race_verdict(ran, refused, errors_before);
+  endtask
+
+  // a complete fill waits for its rotation, so a one-beat block can only enter the skid buffer
+  task automatic race_pin_fill();
+    logic [128:0] fill [$];
+    logic [128:0] single [$];
+    logic [128:0] expected [$];
+    logic [31:0]  words [$];
+    int unsigned  errors_before;
+    int unsigned  ran;
+    int unsigned  refused;
+    bit           bist_ran;
+    errors_before = all_errors();
+    race_check = "mbist_start at a beat behind a complete fill";
+    begin_check(race_check);
+    words = '{rot(2, 1'b0, 0), rot(0, 1'b1, RACE_FILL_BEATS), rot(0, 1'b1, 1), HALT};
+    ran = 0;
+    refused = 0;
+    for (int offset = -4; offset <= 4; offset++) begin
+      fill = race_block(RACE_FILL_BEATS);
+      single = race_block(1);
+      foreach (fill[n])
+        u_source.push(fill[n]);
+      wait_taken(200);
+      repeat (20)
+        @(posedge clk);
+      race_begin($sformatf("mbist_start %0d edges after the beat behind the fill", offset));
+      race_pin_against(single, offset);
+      race_outcome(bist_ran);
+      wait_taken(2000);
+
+      // the march overwrites the waiting fill with its background of zeros
+      expected.delete();
+      foreach (fill[n])
+        expected.push_back(bist_ran ? {fill[n][128], 128'h0} : fill[n]);
+      expected.push_back(single[0]);
+      race_drain(expected, words);
+      race_end(bist_ran);
+      $display("RACE %s: %s", current_case, race_result(bist_ran));
+      if (bist_ran)
+        ran++;
+      else
+        refused++;
+    end
+    race_verdict(ran, refused, errors_before);
+  endtask
+
+  task automatic race_pin_start();
+    logic [31:0] words [$];
+    logic [31:0] status;
+    logic [31:0] cycles;
+    int unsigned errors_before;
+    int unsigned ran;
+    int unsigned refused;
+    bit          bist_ran;
+    header_t     header;
+    logic [2:0]  answer;
+    errors_before = all_errors();
+    race_check = "mbist_start against a start command";
+    begin_check(race_check);
+    words = '{setl(2048, 0, 0), vop(OP_COPY, 0, 1, 2, INT16, INT16, INT16), HALT};
+    header = '{hop: 8'd1, write: 1'b1, status: 3'd0, reserved: 4'd0, address: REG_CTRL};
+    ran = 0;
+    refused = 0;
+    for (int delay = 28; delay <= 46; delay++) begin
+      both_resets();
+      ring_expect(REG_CYCLES, 32'h0, "after both resets");
+      ring_write(REG_CTRL, CTRL_BIST, ANSWER_DONE);
+      bist_window = 1'b1;
+      wait_bist_done("BIST before the race");
+      load_words(0, words);
+      ring_write(REG_START_PC, 32'h0, ANSWER_DONE);
+
+      race_begin($sformatf("mbist_start %0d cycles after the start command", delay));
+      ring_post(1'b1, REG_CTRL, CTRL_START, ANSWER_ANY);
+      wait_header(header);
+      repeat (delay)
+        @(posedge clk);
+      mbist_start <= 1'b1;
+      repeat (8)
+        @(posedge clk);
+      mbist_start <= 1'b0;
+      ring_settle();
+      answer = u_ring.last_status;
+      repeat (30)
+        @(posedge clk);
+      bist_ran = race_bist_started;
+      if (bist_ran) begin
+        bist_window = 1'b1;
+        if (answer != 3'd2)
+          error($sformatf("start command answered with status %0d, and BIST ran from cycle %0d", answer,
+                          race_start_cycle));
+        wait_bist_done("after BIST");
+      end else begin
+        if (answer != 3'd0)
+          error($sformatf("start command answered with status %0d, and BIST was refused", answer));
+        case_origin = clk_count;
+        wait_halted(4000, status);
+        status_expect_masked(32'h1ff3, STATUS_HALTED | STATUS_BIST_DONE | 32'h0050, "program ran, BIST refused");
+        ring_read(REG_CYCLES, cycles, ANSWER_DONE);
+        if (cycles == 32'h0)
+          error("CYCLES reads zero, so the COPY never ran");
+        if (!mbist_done || mbist_fail)
+          error($sformatf("mbist_done %b and mbist_fail %b after a refused start", mbist_done, mbist_fail));
+      end
+      race_end(bist_ran);
+      $display("RACE %s: %s, start answered with status %0d", current_case, race_result(bist_ran), answer);
+      if (bist_ran)
+        ran++;
+      else
+        refused++;
+    end
+    clear_errors_in_status();
+    race_verdict(ran, refused, errors_before);
+  endtask
+
+  task automatic run_bist_races();
+    int unsigned errors_before;
+    u_source.valid_percent = 100;
+    u_sink.ready_percent = 100;
+    errors_before = all_errors();
+    begin_check("BIST before the races");
+    ring_write(REG_CTRL, CTRL_BIST, ANSWER_DONE);
+    bist_window = 1'b1;
+    wait_bist_done("first BIST");
+    end_check(errors_before);
+    race_pin_block();
+    race_command_block();
+    race_pin_fill();
+    race_pin_start();
+  endtask
+
   int unsigned watchdog_us = 200;
 
   initial begin
@@ -2020,7 +2364,8 @@ module vpu_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($value$plusargs("cases=%s", case_folder));
-    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us) && (test == "ring" || test == "bist_races"))
+      watchdog_us = 600;
 
     period_ps = int'(clk_period_ns * 1000.0);
     clk_low_ns = (period_ps / 2) / 1000.0;
@@ -2029,9 +2374,9 @@ module vpu_tb;
     // loading is bound by the ring, so runs that do not test the ring itself clock it faster
     // unless ring_period_ns is given, as the power workload does
     if (!$value$plusargs("ring_period_ns=%f", ring_period_ns))
-      ring_period_ns = (test == "ring" || test == "resets") ? 10.0 : 1.3;
+      ring_period_ns = (test == "ring" || test == "resets" || test == "bist_races") ? 10.0 : 1.3;
     ring_half_ns = ring_period_ns / 2.0;
-    watch_ports = test == "streams" || test == "ring" || test == "resets" || test == "bist";
+    watch_ports = test == "streams" || test == "ring" || test == "resets" || test == "bist" || test == "bist_races";
 
     random_state ^= 32'(seed) * 32'h9e37_79b9;
     u_source.seed(seed);
@@ -2056,9 +2401,14 @@ module vpu_tb;
       "programs":   run_programs();
       "errors":     run_errors();
       "streams":    run_streams();
-      "ring":       run_ring();
+      // the races need the ring at 10 ns, and the bench has no run to spare for them alone
+      "ring": begin
+        run_ring();
+        run_bist_races();
+      end
       "resets":     run_resets();
       "bist":       run_bist();
+      "bist_races": run_bist_races();
       "stalls":     run_stalls();
       default:      error($sformatf("unknown test %s", test));
     endcase
