@@ -2131,16 +2131,28 @@ module vpu_tb;
     return block;
   endfunction
 
-  function automatic string race_result(bit bist_ran);
-    if (bist_ran)
-      return "BIST ran";
-    return "BIST refused";
-  endfunction
+  int unsigned race_ran;
+  int unsigned race_refused;
 
-  task automatic race_verdict(int unsigned ran, int unsigned refused, int unsigned errors_before);
+  task automatic race_sweep(string check);
+    race_check = check;
+    begin_check(check);
+    race_ran = 0;
+    race_refused = 0;
+  endtask
+
+  task automatic race_count(bit bist_ran, string answer);
+    $display("RACE %s: %s%s", current_case, bist_ran ? "BIST ran" : "BIST refused", answer);
+    if (bist_ran)
+      race_ran++;
+    else
+      race_refused++;
+  endtask
+
+  task automatic race_verdict(int unsigned errors_before);
     name_case(race_check);
-    $display("RACE %s: BIST ran %0d times, refused %0d times", race_check, ran, refused);
-    if (ran == 0 || refused == 0)
+    $display("RACE %s: BIST ran %0d times, refused %0d times", race_check, race_ran, race_refused);
+    if (race_ran == 0 || race_refused == 0)
       error("the sweep reached only one of the two outcomes");
     end_check(errors_before);
   endtask
@@ -2149,15 +2161,10 @@ module vpu_tb;
     logic [128:0] block [$];
     logic [31:0]  words [$];
     int unsigned  errors_before;
-    int unsigned  ran;
-    int unsigned  refused;
     bit           bist_ran;
     errors_before = all_errors();
-    race_check = "mbist_start at the first beat of a block";
-    begin_check(race_check);
+    race_sweep("mbist_start at the first beat of a block");
     words = '{rot(2, 1'b0, 0), rot(0, 1'b1, RACE_BLOCK_BEATS), HALT};
-    ran = 0;
-    refused = 0;
     for (int offset = -4; offset <= 4; offset++) begin
       race_begin($sformatf("mbist_start %0d edges after beat 0", offset));
       block = race_block(RACE_BLOCK_BEATS);
@@ -2166,31 +2173,22 @@ module vpu_tb;
       wait_taken(2000);
       race_drain(block, words);
       race_end(bist_ran);
-      $display("RACE %s: %s", current_case, race_result(bist_ran));
-      if (bist_ran)
-        ran++;
-      else
-        refused++;
+      race_count(bist_ran, "");
     end
-    race_verdict(ran, refused, errors_before);
+    race_verdict(errors_before);
   endtask
 
   task automatic race_command_block();
     logic [128:0] block [$];
     logic [31:0]  words [$];
     int unsigned  errors_before;
-    int unsigned  ran;
-    int unsigned  refused;
     bit           bist_ran;
     header_t      header;
     logic [2:0]   answer;
     errors_before = all_errors();
-    race_check = "BIST command at the first beat of a block";
-    begin_check(race_check);
+    race_sweep("BIST command at the first beat of a block");
     words = '{rot(2, 1'b0, 0), rot(0, 1'b1, RACE_BLOCK_BEATS), HALT};
     header = '{hop: 8'd1, write: 1'b1, status: 3'd0, reserved: 4'd0, address: REG_CTRL};
-    ran = 0;
-    refused = 0;
     for (int delay = 30; delay <= 44; delay++) begin
       race_begin($sformatf("block offered %0d cycles after the BIST command", delay));
       block = race_block(RACE_BLOCK_BEATS);
@@ -2210,13 +2208,9 @@ module vpu_tb;
       wait_taken(2000);
       race_drain(block, words);
       race_end(bist_ran);
-      $display("RACE %s: %s, command answered with status %0d", current_case, race_result(bist_ran), answer);
-      if (bist_ran)
-        ran++;
-      else
-        refused++;
+      race_count(bist_ran, $sformatf(", command answered with status %0d", answer));
     end
-    race_verdict(ran, refused, errors_before);
+    race_verdict(errors_before);
   endtask
 
   // a complete fill waits for its rotation, so a one-beat block can only enter the skid buffer
@@ -2226,15 +2220,10 @@ module vpu_tb;
     logic [128:0] expected [$];
     logic [31:0]  words [$];
     int unsigned  errors_before;
-    int unsigned  ran;
-    int unsigned  refused;
     bit           bist_ran;
     errors_before = all_errors();
-    race_check = "mbist_start at a beat behind a complete fill";
-    begin_check(race_check);
+    race_sweep("mbist_start at a beat behind a complete fill");
     words = '{rot(2, 1'b0, 0), rot(0, 1'b1, RACE_FILL_BEATS), rot(0, 1'b1, 1), HALT};
-    ran = 0;
-    refused = 0;
     for (int offset = -4; offset <= 4; offset++) begin
       fill = race_block(RACE_FILL_BEATS);
       single = race_block(1);
@@ -2255,13 +2244,9 @@ module vpu_tb;
       expected.push_back(single[0]);
       race_drain(expected, words);
       race_end(bist_ran);
-      $display("RACE %s: %s", current_case, race_result(bist_ran));
-      if (bist_ran)
-        ran++;
-      else
-        refused++;
+      race_count(bist_ran, "");
     end
-    race_verdict(ran, refused, errors_before);
+    race_verdict(errors_before);
   endtask
 
   task automatic race_pin_start();
@@ -2269,18 +2254,13 @@ module vpu_tb;
     logic [31:0] status;
     logic [31:0] cycles;
     int unsigned errors_before;
-    int unsigned ran;
-    int unsigned refused;
     bit          bist_ran;
     header_t     header;
     logic [2:0]  answer;
     errors_before = all_errors();
-    race_check = "mbist_start against a start command";
-    begin_check(race_check);
+    race_sweep("mbist_start against a start command");
     words = '{setl(2048, 0, 0), vop(OP_COPY, 0, 1, 2, INT16, INT16, INT16), HALT};
     header = '{hop: 8'd1, write: 1'b1, status: 3'd0, reserved: 4'd0, address: REG_CTRL};
-    ran = 0;
-    refused = 0;
     for (int delay = 28; delay <= 46; delay++) begin
       both_resets();
       ring_expect(REG_CYCLES, 32'h0, "after both resets");
@@ -2323,14 +2303,10 @@ module vpu_tb;
           error($sformatf("mbist_done %b and mbist_fail %b after a refused start", mbist_done, mbist_fail));
       end
       race_end(bist_ran);
-      $display("RACE %s: %s, start answered with status %0d", current_case, race_result(bist_ran), answer);
-      if (bist_ran)
-        ran++;
-      else
-        refused++;
+      race_count(bist_ran, $sformatf(", start answered with status %0d", answer));
     end
     clear_errors_in_status();
-    race_verdict(ran, refused, errors_before);
+    race_verdict(errors_before);
   endtask
 
   task automatic run_bist_races();
