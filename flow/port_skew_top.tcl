@@ -8,7 +8,8 @@
 # where its measure improves, no corner's worst setup or hold slack falls below the lesser of its
 # old value and zero, and the clock slew at the leaf holds; setup paths that a leaf swap breaks
 # may be mended by Vt swaps to SLVT along them. Then the input ports' hold as flat timing reads
-# it (below), and last any setup miss left, mended by SLVT swaps along its paths.
+# it (below), and last any setup miss left, mended by SLVT swaps along its paths and then by
+# slower leaf buffers at its capturing registers.
 set ::clock_tree_built 1
 set multi_corner 1
 set input_db $::env(LEVEL_DIR)/6_signoff_eco.odb
@@ -595,6 +596,45 @@ set path_vt_swaps [expr {$path_vt_swaps + $mended}]
 puts [format "setup mend: worst setup %.1f ps to %.1f ps, %d cells made SLVT" \
   $setup_before_mend [corner_slack "" max] $mended]
 step_done setup_mend
+
+# R4's setup mend left -6.5 ps at SS from u_slice0/red_valid into u_reduce's tree registers,
+# with every cell of those paths already SLVT: their leaves clock them 60 ps before the slice's
+# launch. So the leaf buffers of the endpoints still failing become slower, a Vt step at a time,
+# under try_leaf_swap's rule, until the worst setup clears the guard; the paths that those
+# registers launch had 90 ps or more to spare
+set capture_guard 3.0
+proc worst_setup_miss {} {
+  return [expr {-[corner_slack "" max]}]
+}
+set capture_before [corner_slack "" max]
+set capture_swaps 0
+set capture_tried {}
+for {set round 0} {$round < 4 && [corner_slack "" max] < $capture_guard} {incr round} {
+  # endpoint names first: a swap invalidates the timer's path ends
+  set failing [lmap path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max $capture_guard] {get_full_name [get_property $path_end endpoint]}]
+  set changed 0
+  foreach end $failing {
+    set driver [leaf_driver [get_pins -of_objects [[get_pins $end] instance] -filter "is_clock == 1"]]
+    if {$driver eq "" || [dict exists $capture_tried $driver] || [corner_slack "" max] >= $capture_guard} {
+      continue
+    }
+    dict set capture_tried $driver 1
+    lassign [try_leaf_swap $driver 1 worst_setup_miss] kept path_swaps text
+    puts "capture leaf: $text, [expr {$kept ? {kept} : {undone}}]"
+    if {$kept} {
+      incr capture_swaps
+      incr path_vt_swaps $path_swaps
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts [format "capture leaves: worst setup %.1f ps to %.1f ps, %d leaf buffers made slower" \
+  $capture_before [corner_slack "" max] $capture_swaps]
+step_done capture_leaves
 write_db $out/6_port_skew.odb
 step_done write
 
@@ -629,6 +669,8 @@ puts $summary "leaf_swaps_tried $tried"
 puts $summary "leaf_swaps_kept $swaps"
 puts $summary "path_cells_made_slvt $path_vt_swaps"
 puts $summary "setup_mend_cells_made_slvt $mended"
+puts $summary [format "capture_setup_before_ps %.1f" $capture_before]
+puts $summary "capture_leaves_made_slower $capture_swaps"
 foreach name $corners {
   puts $summary [format "%s_setup_wns_ps %.1f" $name [corner_slack $name max]]
   puts $summary [format "%s_hold_wns_ps %.1f" $name [corner_slack $name min]]
