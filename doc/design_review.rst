@@ -66,8 +66,10 @@ First review
        beats and left test patterns in the program memory.
      - moderate
      - BIST starts only while halted with both stream ports idle; ready and
-       valid low during BIST; halted afterwards.
-     - ``test=bist``
+       valid low during BIST; halted afterwards. The start is decided with
+       the stream input closed, on the state of that edge, and an issued
+       start command counts as running.
+     - ``test=bist``; ``test=ring`` (BIST start races)
    * - R7
      - A register behind a clock gate whose enable was low during reset kept
        its power-up value.

@@ -571,6 +571,28 @@ decided something are linked in the last column.
      - 0
      - 5,127
      - :doc:`release_1_1`
+   * - R4
+     - ``vpu_slice``
+     - ed962b5's RTL, fresh clone, empty build; sign-off at f9a6db0
+     - ``make signoff`` with ``--release``: PASS, 29 checks; figures equal to R3's
+     - +21.8
+     - 0
+     - +0.9 (FF)
+     - 0
+     - 0
+     - 2,732
+     - :doc:`bist_start_r4`
+   * - R4
+     - ``vpu``
+     - ed962b5's RTL, fresh clone, empty build; from the port skew stage on at fe9b747
+     - ``make signoff`` with ``--release``: FAIL, 29 passed, ``clocks`` failed (clock slew 71.1 ps at TT at six pins); flat timing passes (setup +1.4 ps, hold +8.4 ps at SS, +3.8 ps at FF); clock spread 104.3 ps fails ``check_targets``
+     - +1.53
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 5,072
+     - :doc:`bist_start_r4`
 
 Cell counts
 -----------

@@ -11,7 +11,7 @@ loads the program and the lookup table. It is built in ASAP7 at 1.1 GHz as the
 top `vpu`, which holds four identical hardened slices `vpu_slice` and 18 SRAM
 macros in all.
 
-![the final top of run R3, release 1.1, with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout_r3.png)
+![the final top of run R4, the layout of the mended RTL, with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout_r4.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -19,25 +19,29 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.1 is commit 783e906, tag `v1.1`, run R3** (`runs/release_1_1.rst`):
-one clean `make signoff` with `--release` from a fresh clone at 783e906 with
-an empty build (11:48 to 16:34 UTC on 15 cores; the top's routing was
-started twice, after the kernel's out-of-memory killer stopped the first
-attempt, and the record says how), then `make handoff`, `make
-view_readback` and `make handoff_manifest RUN=R3`:
+**The RTL at this commit is not signed off at the top.** Commit ed962b5
+mends the BIST start decision (it lost input beats and could run beside a
+started program; `runs/bist_start_r4.rst`), and run R4 laid the mended
+design out with `make signoff` and `--release` from a fresh clone and an
+empty build (00:12 to 05:28 UTC; the port skew stage's new capture-leaf
+step, fe9b747, was added during the run and make took up from that stage,
+as the record says):
 
-- `SIGNOFF PASS vpu_slice: 29 passed` under `--release`.
-- `SIGNOFF PASS vpu: 30 passed` under `--release`.
-- Own checks: `reset_x`, both scan shifts, `bist_netlist`, `flat_timing`
-  (func and shift, SS and FF) and `ir_report` pass; `check_targets` fails
-  the register clock spread alone (89.3 ps against 50 ps), so `make signoff`
-  ended with status 2.
-- `make view_readback` passes at SS, FF and TT at both levels (slice -1.8
-  to +4.0 ps, top -8.8 to +6.8 ps, bound 10 ps either way).
-- The mutants ran in each level's sign-off: slice 86.7% of all and 80% of
-  control, top 90% and 100%.
-- The manifest lists 20 hand-off files with their checksums, run R3 and
-  commit 783e906 with a clean tree.
+- `SIGNOFF PASS vpu_slice: 29 passed` under `--release` (the slice's RTL
+  is unchanged, and so are its figures).
+- `SIGNOFF FAIL vpu (not signed off): 29 passed; failed: clocks`: six
+  register clock pins of one leaf (`clknet_leaf_185_clk_regs`, the
+  `u_bist_ctrl/fail_map` registers among them) see 71.1 ps of slew at TT
+  against 60 ps. Every other check passes, setup +1.5 ps at SS and hold
+  +3.2 ps at FF among them.
+- Own checks: `reset_x`, both scan shifts, `bist_netlist` and
+  `flat_timing` (func and shift, SS and FF: setup +1.4 ps, hold +8.4 ps at
+  SS and +3.8 ps at FF) pass; see the table for `check_targets` and
+  `ir_report`.
+
+Release 1.1 (commit 783e906, tag `v1.1`, run R3, `runs/release_1_1.rst`)
+stays the last release. Both its levels were signed off under `--release`,
+but its RTL carries the two BIST start faults that ed962b5 mends.
 
 Release history:
 
@@ -61,63 +65,70 @@ the sign-off ECO's hold guard at the input ports and the port skew stage's
 output guard, input hold step, slew mend and slice-edge guard are new. The
 slice's figures equal C2's.
 
-Closed: both levels' sign-off under `--release` and flat timing in both
-modes and corners (R3); both levels' views pass their readback at SS, FF
-and TT (R3); `ir_report` at 1.25 times peak; BIST, scan shift and reset
-simulations on the final netlists; the BIST run with a stuck program memory
-bit (`mbist_fail` stuck at 0 is caught).
+Closed: the BIST start decision's two faults (ed962b5), with the race
+sweeps of the testbench's ring run failing before the mend and passing
+after it; in R4 the slice's sign-off under `--release`, flat timing in both
+modes and corners, `ir_report` at 1.25 times peak, BIST, scan shift and
+reset simulations on the final netlists, and both levels' views read back
+within 10 ps at SS, FF and TT; the BIST run with a stuck program memory bit
+(`mbist_fail` stuck at 0 is caught).
 
 Open (in `signoff/pending` with its figures and cause):
 
-- The register clock spread over both levels, 89.3 ps at SS in R3 against
-  50 ps (C2 and C3 120.2 ps).
-- Weakness: flat setup into the slices is thin (R3 +3.9 ps into
-  `u_slice2`); the slice views read those edges up to 2.2 ps better than
-  flat timing. The 3 ps guard of 67bec68 did not act in R3 (worst edge
-  +4.64 ps at the top).
+- The top's clock slew in R4: six register clock pins of one detoured leaf
+  at 71.1 ps at TT against 60 ps (`clocks`), so the top is not signed off.
+  The sign-off ECO found the leaf but moved no register, since no other
+  leaf within reach was within its 15 ps arrival window.
+- The register clock spread over both levels, 104.3 ps at SS in R4
+  against 50 ps (R3 89.3 ps).
+- Weakness: setup is thin at the top (R4 +1.5 ps at SS, `u_slice0`'s
+  `red_valid` into `u_reduce`'s tree registers, after the capture-leaf
+  step) and flat (+1.4 ps).
 - Weakness: the top's detailed routing needs about 25 GB and the sign-off
   ECO's routing 20 GB whatever the thread count, so a machine of 47 GB runs
   one top at a time.
 
 CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-a8c8fba and at 8aeca76, the commit that records R3; the commits between
-them change records and the README only, and the commit after 8aeca76 adds
-the manifest excerpt to the record and this line.
+0bc2d5f and at fe9b747; the commit after fe9b747 records R4 and changes
+the README, the run records, `signoff/pending` and the documents only.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
 closed with the reset (7b083ee), the registers that the rtl check could not
-match (6fc1e1f), and the output FIFO's two output registers (48731cc).
+match (6fc1e1f), the output FIFO's two output registers (48731cc), and the
+BIST start decision, which lost input beats and could run beside a started
+program (ed962b5).
 
-Every figure of the table comes from run R3 (commit 783e906, clean clone,
-`make signoff` with `--release`, then `make view_readback`), the run of
-release 1.1.
+Every figure of the table comes from run R4 (commit fe9b747, fresh clone,
+`make signoff` with `--release`, then `make view_readback`), the layout of
+the mended RTL, whose top is not signed off (the clock slew above).
 
-| Target (specification) | Measured in R3 |
+| Target (specification) | Measured in R4 |
 |---|---|
-| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice +21.8 ps at SS, +64.9 ps at TT, +81.3 ps at FF; top +3.98 ps at SS, +96.2 ps at TT, +137.0 ps at FF; flat across both levels +3.9 ps at SS, +141.5 ps at FF |
-| hold at SS and FF, 8 ps uncertainty | slice +0.889 ps (FF); top +0.311 ps (FF), +8.7 ps (SS); flat +3.4 ps (SS) and +0.3 ps (FF) in func and shift |
+| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice +21.8 ps at SS, +64.9 ps at TT, +81.3 ps at FF; top +1.53 ps at SS, +98.7 ps at TT, +147.6 ps at FF; flat across both levels +1.4 ps at SS, +172.1 ps at FF |
+| hold at SS and FF, 8 ps uncertainty | slice +0.889 ps (FF); top +3.18 ps (FF), +3.5 ps (SS); flat +8.4 ps (SS) and +3.8 ps (FF) in func and shift |
 | scan shift mode at 100 MHz | both levels' shift mode met in sign-off; every chain shifts in simulation on the final netlists: the top's 14 chains (4,512 edges) and the slice's 2 (4,332 edges) |
 | `cmul_cycles` at most 270 | 268 |
 | `add8_cycles` at most 526 | 524 |
 | `lookup_cycles` at most 526 | 524 |
 | `sum_cycles` at most 270 | 268 |
 | `max_cycles` at most 526 | 524 |
-| about 126,000 placed cells over all levels | 129,808: four slices of 22,722 and the top's 38,920 (synthesized 20,142 and 27,571, against the planned 20,000 and 27,000) |
+| about 126,000 placed cells over all levels | 129,717: four slices of 22,722 and the top's 38,829 (synthesized 20,142 and 27,573, against the planned 20,000 and 27,000) |
 | slice 1:2 at 54% utilization, die at most 10,700 um2 | 73.01 x 146.07 um, 54.8%, 10,664 um2 |
 | top 2.5:1, die at most 107,000 um2 | 516.40 x 206.55 um, 106,663 um2 |
 | channels at most 12 um | 11.66 um |
-| register clock spread over both levels about 50 ps at SS | open: 89.3 ps over 11,330 registers (474.3 to 563.6 ps); the top's registers 62.8 ps, each slice's 40.3 ps |
+| register clock spread over both levels about 50 ps at SS | open: 104.3 ps over 11,330 registers (521.8 to 626.1 ps); the top's registers 104.3 ps, each slice's 40.3 ps |
+| clock slew at the registers at most 60 ps at TT (sign-off) | open at the top: 71.1 ps at six pins of one leaf; the slice passes |
 | BIST over all 18 macros on the final netlists | passes, started by pin and by ring command |
-| SLVT at most 35% of cells | slice 7.8%, top 8.6% |
+| SLVT at most 35% of cells | slice 7.8%, top 9.1% |
 | slice M1 to M6, top M1 to M7, M8 and M9 power only | no net above its layers at either level; no router violations |
-| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (VDD) and 0.344% (VSS); top 1.041% (VDD) and 1.026% (VSS), at 122.0 mW on the workload |
-| IR drop 3% per rail at 1.25 times peak | worst VDD 1.706% at `u_slice1` (the top's 0.978% there plus the slice's 0.386%, times 1.25); the top alone 1.301% (VDD) and 1.282% (VSS) |
+| static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (VDD) and 0.344% (VSS); top 1.043% (VDD) and 1.023% (VSS), at 121.9 mW on the workload |
+| IR drop 3% per rail at 1.25 times peak | worst VDD 1.707% at `u_slice1` (the top's 0.979% there plus the slice's 0.386%, times 1.25); the top alone 1.304% (VDD) and 1.278% (VSS) |
 | bumps alternating VDD and VSS on a 50 um array | 40 bumps, 10 by 4 at 50 um, no neighbours on one net |
 | coverage 90% of lines and branches | slice 100% and 100%; top 99.4% and 98.2% |
 | mutants 85% of all, 70% of control | slice 86.7% and 80%; top 90% and 100% |
 | DRC and LVS | pass at both levels (fakeram taken as its LEF) |
-| hand-off views read back within 10 ps | slice -1.8 to +4.0 ps, top -8.8 to +6.8 ps at SS, FF and TT |
+| hand-off views read back within 10 ps | slice -1.8 to +4.0 ps, top -8.9 to +6.8 ps at SS, FF and TT (the top's views are of a design not signed off) |
 
 Figures that involve the SRAMs rest on their typical-only views and
 behavioural models, so they are estimates.
@@ -161,7 +172,8 @@ attempt in an OpenROAD session of its own) and
 `top_port_skew` (Vt swaps only, on the routed wires: the output ports' and
 the slices' edges' setup guards, leaf buffers for hold and for the port
 registers' skew, the input ports' hold as flat timing reads it, slew, and
-any setup miss left). Each writes a checkpoint database under
+any setup miss left, by SLVT swaps along it and then slower leaves at its
+capturing registers). Each writes a checkpoint database under
 `build/vpu_slice/` or `build/vpu/`, with its log and a line in
 `runtimes.txt`. `NUM_THREADS` (default 8) pins the slice's thread count and
 `TOP_THREADS` (default 12) the top's. `TOP_ECO=0` leaves the top's ECO
