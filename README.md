@@ -89,8 +89,8 @@ Open (in `signoff/pending` with its figures and cause):
   one top at a time.
 
 CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-0bc2d5f and at fe9b747; the commit after fe9b747 records R4 and changes
-the README, the run records, `signoff/pending` and the documents only.
+0bc2d5f, fe9b747 and 263037e, the commit that records R4; the commit after
+263037e adds this line only.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
