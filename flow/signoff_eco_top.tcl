@@ -52,7 +52,7 @@ set clock_detour_allowance 10.0
 set clock_leaf_slew 60.0
 # such a leaf's registers further than the reach from its buffer (um) move to a leaf whose buffer
 # lies within the search distance of them (um), and whose registers' mean arrival at SS is
-# within the window of theirs (ps)
+# within the window of the arrival at their own leaf buffer's output (ps)
 set clock_leaf_reach 8.0
 set clock_leaf_search 15.0
 set clock_leaf_arrival_window 15.0
@@ -178,7 +178,11 @@ foreach net [$block getNets] {
 # (run T14: its old global route stays, and the region between its pin groups, in the strip
 # beside u_trip, has no horizontal track left for it), so the registers go to a buffer on their
 # own side; moving a register off and onto a net also marks both nets as changed, so that the
-# incremental global route routes them anew.
+# incremental global route routes them anew. The time that a register is to keep is the arrival
+# at its leaf buffer's output, not at its clock pin, since the detour's wire delay is the fault
+# mended here: in run R4 the detour of clknet_leaf_185_clk_regs put its registers 22.6 ps after
+# its buffer's output at SS, so that every leaf within reach seemed 23 ps or more away and none
+# was taken, though clknet_leaf_191_clk_regs reaches its registers 3.4 ps before that output.
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -192,6 +196,7 @@ proc leaf_arrival {net scene} {
   return [mean [lmap iterm [leaf_sinks $net] {arrival_at [pin_name $iterm] $scene}]]
 }
 set leaf_drivers {}
+set leaf_driver_pins {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || ![string match clknet_leaf_* [$net getName]]} {
     continue
@@ -203,6 +208,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend leaf_drivers $net [pin_place $iterm]
+      dict set leaf_driver_pins $net [pin_name $iterm]
     }
   }
 }
@@ -212,12 +218,13 @@ set search [$block micronsToDbu $clock_leaf_search]
 foreach name $clock_nets_rerouted {
   set net [$block findNet $name]
   lassign [dict get $leaf_drivers $net] driver_x driver_y
+  set arrival [arrival_at [dict get $leaf_driver_pins $net] [lindex $corners 0]]
   foreach sink [leaf_sinks $net] {
     lassign [pin_place $sink] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
       continue
     }
-    set arrival [arrival_at [pin_name $sink] [lindex $corners 0]]
+    set pin_arrival [arrival_at [pin_name $sink] [lindex $corners 0]]
     set best ""
     set best_gap $clock_leaf_arrival_window
     set seen {}
@@ -226,24 +233,26 @@ foreach name $clock_nets_rerouted {
       if {$other eq $net || abs($x - $other_x) + abs($y - $other_y) > $search} {
         continue
       }
-      set gap [expr {abs([leaf_arrival $other [lindex $corners 0]] - $arrival)}]
+      set other_arrival [leaf_arrival $other [lindex $corners 0]]
+      set gap [expr {abs($other_arrival - $arrival)}]
       lappend seen [format "%s %.1f ps" [$other getName] $gap]
       if {$gap < $best_gap} {
         set best $other
         set best_gap $gap
+        set best_arrival $other_arrival
       }
     }
     if {$best eq ""} {
-      puts [format "clock leaf %s: no leaf within reach of %s at its arrival (%.1f ps); within reach: %s" \
-        $name [pin_name $sink] $arrival [join $seen ", "]]
+      puts [format "clock leaf %s: no leaf within reach of %s at its buffer's arrival (%.1f ps; %.1f ps at the pin); within reach: %s" \
+        $name [pin_name $sink] $arrival $pin_arrival [join $seen ", "]]
       continue
     }
     $sink disconnect
     $sink connect $best
     lappend clock_nets_rerouted [$best getName]
     incr moved_sinks
-    puts [format "clock leaf %s: %s moved to %s, whose registers the clock reaches %.1f ps apart" \
-      $name [pin_name $sink] [$best getName] $best_gap]
+    puts [format "clock leaf %s: %s moved to %s, whose registers the clock reaches %.1f ps from its buffer's output (%.1f ps from the pin)" \
+      $name [pin_name $sink] [$best getName] $best_gap [expr {abs($best_arrival - $pin_arrival)}]]
   }
 }
 step_done clock_detours
