@@ -11,14 +11,17 @@ Its function is given in the specification and its ports and registers in
 the interface specification.
 
 The RTL from commit ed962b5 on decides a BIST start with the stream input
-closed (Stream input in the interface specification). Its layout, run R4
-(commit fe9b747), ends ``SIGNOFF PASS`` at ``vpu_slice`` and ``SIGNOFF
-FAIL`` at ``vpu`` on one item, the clock slew at six register pins of one
-leaf (71.1 ps at TT against 60 ps); flat timing over both levels passes
-there (setup +1.4 ps at SS, hold +8.4 ps at SS and +3.8 ps at FF), and the
-register clock spread is 104.3 ps (run record BIST start decision and run
-R4). Figures below that name R3 are release 1.1's, whose RTL precedes
-ed962b5.
+closed (Stream input in the interface specification). Release 1.2 is its
+layout, run R5 (commit 1ef13f7): run R4's layout with the sign-off ECO run
+again, which ends ``SIGNOFF PASS`` at ``vpu_slice`` (29 checks) and at
+``vpu`` (30 checks) under ``--release``, with flat timing over both levels
+passing in func and shift at SS and FF (setup +1.4 ps at SS, hold +9.0 ps
+at SS and +3.8 ps at FF), both levels' Liberty views reading back within
+10 ps at SS, FF and TT, and the register clock spread at 104.3 ps (run
+record BIST start decision, runs R4 and R5). Its hand-off files are those
+that R5's ``make handoff`` wrote, listed with their checksums by ``make
+handoff_manifest RUN=R5``. Figures below that name R3 are release 1.1's,
+whose RTL precedes ed962b5.
 
 Release 1.1 (commit 783e906, tag ``v1.1``) comes from run R3: one ``make
 signoff`` with ``--release`` from a clean checkout, which ended ``SIGNOFF
@@ -882,10 +885,9 @@ views read those edges 7 to 14 ps better than flat timing.
 Open items
 ----------
 
-Both levels pass the sign-off command under ``--release`` in the release run
-R3, and flat timing across both levels passes there. In R4, the layout of
-ed962b5's RTL, the top fails the sign-off command's clock slew (below).
-These items stand open, with their figures and runs.
+Both levels pass the sign-off command under ``--release`` in the release
+runs R3 and R5, and flat timing across both levels passes there. This item
+stands open, with its figures and runs.
 
 .. list-table::
    :header-rows: 1
@@ -894,18 +896,13 @@ These items stand open, with their figures and runs.
      - Figure
      - Bearing on integration
    * - clock spread
-     - 104.3 ps at SS over the registers of both levels in R4 (521.8 to
-       626.1 ps), against 50 ps; 89.3 ps in R3 and R2 (474.3 to 563.6 ps, the top's registers 500.8 to 563.6 ps,
+     - 104.3 ps at SS over the registers of both levels in R4 and R5
+       (521.8 to 626.1 ps), against 50 ps; 89.3 ps in R3 and R2 (474.3 to 563.6 ps, the top's registers 500.8 to 563.6 ps,
        each slice's within 40.3 ps; C2 and T14d 120.2 ps, R1 119.1 ps,
        T13 99.0 ps). Three attempts have been made: the tree stage's leaf
        trim (T10), a trim in the ECO stage on T10's wires, and the clock Vt
        trim (T12, T13, R1)
      - the insertion delay is the top registers' mean (see Clocks)
-   * - clock slew (R4)
-     - 71.1 ps at TT against 60 ps at six register clock pins of the leaf
-       ``clknet_leaf_185_clk_regs`` (``u_bist_ctrl/fail_map`` and
-       ``u_trip``), whose wire detours 22.1 um beyond its pins
-     - the top of R4 is not signed off; R3's views stand for release 1.1
 
 Flat timing's hold at SS, which the trial run T15 failed by 5.78 ps on the
 stream input's skid registers, passes in R2 and R3 (+3.4 ps): the input

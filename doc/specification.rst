@@ -836,7 +836,8 @@ No wire changes, so the extracted parasitics stay valid. In T13 it swapped
 Two stages follow the clock Vt trim at the top. The sign-off ECO gives each
 slice pin on a tie net a tie cell of its own, moves the registers of a clock
 leaf whose route detours to a nearby leaf that the clock reaches within
-15 ps, repairs slew with a 5% margin, repairs setup with a 15 ps guard at the
+15 ps of the detoured leaf's buffer output (the time that the registers
+would see without the detour), repairs slew with a 5% margin, repairs setup with a 15 ps guard at the
 slices' clock pins and the reduction tree's registers (the slices' views read
 those paths up to 13 ps better than flat timing does; the guard was removed
 once the slices' views carried the derates), adds hold at the registers

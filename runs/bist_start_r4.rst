@@ -1,5 +1,5 @@
-BIST start decision and run R4
-==============================
+BIST start decision, runs R4 and R5
+===================================
 
 Two faults of the BIST start decision lost data on the RTL of release 1.1.
 The decision (``vpu_core_regs``) read ``stream_idle``, a register that
@@ -188,9 +188,8 @@ ps window::
     clock leaf clknet_leaf_185_clk_regs: no leaf within reach of u_control/u_bist_ctrl/fail_map\[3\]$_SDFFE_PP0P_/CLK
       at its arrival (589.0 ps); within reach: clknet_leaf_186_clk_regs 35.3 ps, ..., clknet_leaf_191_clk_regs 23.1 ps
 
-The miss stands open in ``signoff/pending`` (``clocks``). It needs the
-sign-off ECO again with the leaf's registers moved or its driver sized up,
-and a new sign-off of the top; neither was run.
+The miss stood in ``signoff/pending`` (``clocks``) until run R5 (below)
+mended it.
 
 The record check passed (22 of 22) against T17's figures in
 ``runs/signoff.csv``: every figure moved by less than 2% (cell area 5,072.5
@@ -242,3 +241,115 @@ skew stage only). The hand-off files of R4 are not a release.
 
 .. image:: img/vpu_layout_r4.png
    :alt: the final top of run R4, with the four slices' own layout, M8 and M9 hidden
+
+Run R5 (1ef13f7)
+----------------
+
+R4's step compared the other leaves with the far registers' arrival at
+their pins, which the detour itself had put 22.6 ps after their leaf
+buffer's output at SS (604.5 ps at ``clkbuf_leaf_185_clk_regs/Y``, 627.1
+ps at ``fail_map[3]``'s clock pin in R4's final database). The time that a
+moved register is to keep is the one it would see without the detour, so
+commit 1ef13f7 compares the other leaves with the arrival at the leaf
+buffer's output. Run on R4's clock Vt database up to its global route, in
+a scratch build folder, the stage moved all six registers, and the three
+leaves that took them had guides within 1 um of the box around their
+pins and an estimated slew of at most 22.5 ps on global-route parasitics.
+
+R5 went on in R4's clone and build: the clone was moved forward from
+fe9b747 to 1ef13f7 (263037e and f3e6897 change documents and
+``signoff/pending`` only, inputs of no flow stage) and ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12 TOP_THREADS=12 NUM_THREADS=8``
+started at 06:16 UTC on 15 cores. Make took up from the top's sign-off ECO,
+whose script had changed; the slice's databases, views and sign-off report
+are R4's, since none of their inputs changed, and the top's stages before
+the sign-off ECO are R4's, which ran at 5647d52's flow (unchanged there by
+fe9b747 and 1ef13f7). From ``build/vpu/logs/6_signoff_eco.log``::
+
+    clock leaf clknet_leaf_185_clk_regs: its wire reaches 22.1 um beyond its pins, 75.0 ps of slew
+    clock leaf clknet_leaf_185_clk_regs: u_control/u_bist_ctrl/fail_map\[3\]$_SDFFE_PP0P_/CLK moved to
+      clknet_leaf_191_clk_regs, whose registers the clock reaches 3.3 ps from its buffer's output (23.1 ps from the pin)
+    ... fail_map[7], [6] and [4] to the same leaf, 3.4, 3.5 and 3.2 ps
+    ... u_trip/through8\[16\]$_DFF_P_/CLK moved to clknet_leaf_184_clk_regs, 8.9 ps (28.9 ps from the pin)
+    ... u_trip/write_zaddr\[0\]$_DFF_P_/CLK moved to clknet_leaf_64_clk_regs, 8.6 ps (28.5 ps from the pin)
+    routing session 1 stopped: child process exited abnormally; nets named by DRT-1231: 1 new
+    routing session 2: routed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Step
+     - Result
+   * - top sign-off ECO
+     - 3,892 s: 12 tie cells, 6 registers moved to other leaves, 26
+       repair cells, 122 nets routed again, 4 of them clock leaves; the
+       first routing session stopped with DRT-1231 at
+       ``u_rdxbar/g_word[3].y_word[52]`` as in R4, the second routed with
+       no violation (detailed routing 1,929 s); setup after it -10.5 ps at
+       SS, hold +3.2 ps
+   * - port skew, final, GDS, views
+     - port skew 82 s (24 cells made SLVT, 4 capture leaves made slower:
+       setup -6.5 to +1.5 ps at SS, as in R4); final 64 s; views of SS, TT
+       and FF in a session each, 185 to 191 s
+   * - top sign-off, ``--release``, 07:30 to 08:10
+     - ``SIGNOFF PASS vpu: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults``
+   * - slice sign-off
+     - R4's report stands: ``SIGNOFF PASS vpu_slice: 29 passed``
+   * - own checks, 08:10 to 08:18
+     - ``reset_x``, ``scan_shift_slice``, ``scan_shift_top``,
+       ``bist_netlist``, ``flat_timing`` and ``ir_report`` pass;
+       ``check_targets`` fails the clock spread alone (104.3 ps, as in R4)
+   * - view readback
+     - ``VIEW_READBACK PASS`` at SS, FF and TT at both levels (slice -1.8
+       to +4.0 ps, top -8.9 to +6.8 ps, none over the bound)
+   * - manifest
+     - ``build/vpu/handoff_manifest.csv: 20 files, 7 estimates, run R5,
+       commit 1ef13f7ff292, tree clean``
+
+The clock check of the top's sign-off (``build/signoff/vpu/report.json``)::
+
+    PASS  clocks       16 of 16 items passed
+          pass 29.541 ps (at most 60), u_rdxbar/g_word[0].x_word[59]$_DFF_P_/CLK; 0 of 5073 pins over   (slew, func, TT)
+
+At SS, on the final database, the four ``fail_map`` registers see 22.7 to
+23.0 ps of slew on ``clknet_leaf_191_clk_regs`` and arrive at 605.8 to
+606.2 ps, ``through8[16]`` 20.6 ps and 595.8 ps on
+``clknet_leaf_184_clk_regs``; ``clknet_leaf_185_clk_regs`` keeps only its
+dummy load (13.9 ps).
+
+Figures of sign-off::
+
+    vpu_slice  as in R4
+    vpu        setup SS +1.548 ps, TT +97.8, FF +147.1; hold FF +3.187 ps, SS +3.7, TT +3.3
+               121.919 mW, cell area 5,072.5 um2, 38,829 placed cells, 27,573 synthesized,
+               5,073 registers, wire 759,048 um, coverage 99.4% lines and 98.2% branches,
+               mutants 90% of all, 100% of control (survivors 10, 18 and 24, as in R4)
+
+The record check passed (22 of 22) against T17's figures in
+``runs/signoff.csv``; a run with ``--release`` records nothing.
+
+Flat timing (``build/checks/flat_timing``)::
+
+    func SS:  setup WNS 1.4 ps, hold WNS 9.0 ps     FLAT PASS func SS
+    func FF:  setup WNS 172.1 ps, hold WNS 3.8 ps   FLAT PASS func FF
+    shift SS: hold WNS 9.0 ps                       FLAT PASS shift SS
+    shift FF: hold WNS 3.8 ps                       FLAT PASS shift FF
+
+Own checks::
+
+    SCAN_SHIFT PASS: 2 chains, 4332 edges            (slice)
+    SCAN_SHIFT PASS: 14 chains, 4512 edges           (top)
+    BIST_NETLIST PASS: 18 macros, started by pin and by ring command
+    IR PASS   worst VDD 1.707% at u_slice1 at 1.25 times peak (limit 3%)
+    FAIL  clock spread 104.3 ps over the 11330 registers of both levels at SS,
+          521.8 to 626.1 ps, mean 553.0 ps, target at most 50.0 ps
+
+Not run: the whole flow from a clean checkout at 1ef13f7. R5's stages
+before the sign-off ECO are R4's, which ran at 5647d52's flow; fe9b747 and
+1ef13f7 change only the port skew stage and the sign-off ECO, which R5 ran
+again.
+
+.. image:: img/vpu_layout_r5.png
+   :alt: the final top of run R5, with the four slices' own layout, M8 and M9 hidden

@@ -593,6 +593,17 @@ decided something are linked in the last column.
      - 0
      - 5,072
      - :doc:`bist_start_r4`
+   * - R5
+     - ``vpu``
+     - R4's databases up to the clock Vt trim; from the sign-off ECO on at 1ef13f7
+     - ``make signoff`` with ``--release``: PASS, 30 checks (the slice's R4 sign-off PASS stands); flat timing passes (setup +1.4 ps, hold +9.0 ps at SS, +3.8 ps at FF); clock spread 104.3 ps fails ``check_targets``
+     - +1.55
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 5,072
+     - :doc:`bist_start_r4`
 
 Cell counts
 -----------

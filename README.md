@@ -11,7 +11,7 @@ loads the program and the lookup table. It is built in ASAP7 at 1.1 GHz as the
 top `vpu`, which holds four identical hardened slices `vpu_slice` and 18 SRAM
 macros in all.
 
-![the final top of run R4, the layout of the mended RTL, with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout_r4.png)
+![the final top of run R5 (release 1.2), with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout_r5.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -19,34 +19,36 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**The RTL at this commit is not signed off at the top.** Commit ed962b5
-mends the BIST start decision (it lost input beats and could run beside a
-started program; `runs/bist_start_r4.rst`), and run R4 laid the mended
-design out with `make signoff` and `--release` from a fresh clone and an
-empty build (00:12 to 05:28 UTC; the port skew stage's new capture-leaf
-step, fe9b747, was added during the run and make took up from that stage,
-as the record says):
+**Release 1.2 (tag `v1.2`, on the commit that records run R5) is signed
+off at both levels.** Commit ed962b5 mends the BIST start decision (it lost
+input beats and could run beside a started program), run R4 laid the
+mended design out from a fresh clone and an empty build, and run R5 ran
+R4's layout again from the top's sign-off ECO on, whose detour step
+(1ef13f7) now moves a detoured clock leaf's far registers
+(`runs/bist_start_r4.rst`):
 
-- `SIGNOFF PASS vpu_slice: 29 passed` under `--release` (the slice's RTL
-  is unchanged, and so are its figures).
-- `SIGNOFF FAIL vpu (not signed off): 29 passed; failed: clocks`: six
-  register clock pins of one leaf (`clknet_leaf_185_clk_regs`, the
-  `u_bist_ctrl/fail_map` registers among them) see 71.1 ps of slew at TT
-  against 60 ps. Every other check passes, setup +1.5 ps at SS and hold
-  +3.2 ps at FF among them.
-- Own checks: `reset_x`, both scan shifts, `bist_netlist` and
-  `flat_timing` (func and shift, SS and FF: setup +1.4 ps, hold +8.4 ps at
-  SS and +3.8 ps at FF) pass; see the table for `check_targets` and
-  `ir_report`.
-
-Release 1.1 (commit 783e906, tag `v1.1`, run R3, `runs/release_1_1.rst`)
-stays the last release. Both its levels were signed off under `--release`,
-but its RTL carries the two BIST start faults that ed962b5 mends.
+- `SIGNOFF PASS vpu_slice: 29 passed` under `--release` (R4; the slice's
+  RTL, flow and figures are unchanged since release 1.1).
+- `SIGNOFF PASS vpu: 30 passed` under `--release` (R5): setup +1.55 ps at
+  SS, hold +3.19 ps at FF, clock slew at most 29.5 ps at TT.
+- Own checks in R5: `reset_x`, both scan shifts, `bist_netlist`,
+  `flat_timing` (func and shift, SS and FF: setup +1.4 ps, hold +9.0 ps at
+  SS and +3.8 ps at FF) and `ir_report` pass; `check_targets` fails the
+  register clock spread alone (see Open).
+- Not run: the whole flow from a clean checkout at 1ef13f7. R5's top
+  stages before the sign-off ECO, and the slice, are R4's; the later
+  commits change only the port skew stage and the sign-off ECO, which R5
+  ran again.
 
 Release history:
 
 - 1.0: commit b8873ed, tag `v1.0`, run R1 (`runs/release_1_0.rst`); the
   slice signed off, the top not.
+- 1.2: tag `v1.2`, run R5 (`runs/bist_start_r4.rst`); both levels signed
+  off under `--release` with the mended BIST start decision (ed962b5); flat
+  timing passes, the views read back within 10 ps; the clock spread is
+  open. Run R4 before it signed off the slice and not the top (the clock
+  slew at six pins of one detoured leaf), which 1ef13f7 mends.
 - 1.1: commit 783e906, tag `v1.1`, run R3 (`runs/release_1_1.rst`); both
   levels signed off under `--release`, flat timing passes, the views read
   back within 10 ps; the clock spread is open. An earlier attempt, R2 at
@@ -67,21 +69,18 @@ slice's figures equal C2's.
 
 Closed: the BIST start decision's two faults (ed962b5), with the race
 sweeps of the testbench's ring run failing before the mend and passing
-after it; in R4 the slice's sign-off under `--release`, flat timing in both
-modes and corners, `ir_report` at 1.25 times peak, BIST, scan shift and
-reset simulations on the final netlists, and both levels' views read back
-within 10 ps at SS, FF and TT; the BIST run with a stuck program memory bit
-(`mbist_fail` stuck at 0 is caught).
+after it; the top's clock slew at a detoured leaf (1ef13f7, R5); in R5 both
+levels' sign-off under `--release`, flat timing in both modes and corners,
+`ir_report` at 1.25 times peak, BIST, scan shift and reset simulations on
+the final netlists, and both levels' views read back within 10 ps at SS,
+FF and TT; the BIST run with a stuck program memory bit (`mbist_fail`
+stuck at 0 is caught).
 
 Open (in `signoff/pending` with its figures and cause):
 
-- The top's clock slew in R4: six register clock pins of one detoured leaf
-  at 71.1 ps at TT against 60 ps (`clocks`), so the top is not signed off.
-  The sign-off ECO found the leaf but moved no register, since no other
-  leaf within reach was within its 15 ps arrival window.
-- The register clock spread over both levels, 104.3 ps at SS in R4
+- The register clock spread over both levels, 104.3 ps at SS in R4 and R5
   against 50 ps (R3 89.3 ps).
-- Weakness: setup is thin at the top (R4 +1.5 ps at SS, `u_slice0`'s
+- Weakness: setup is thin at the top (R5 +1.55 ps at SS, `u_slice0`'s
   `red_valid` into `u_reduce`'s tree registers, after the capture-leaf
   step) and flat (+1.4 ps).
 - Weakness: the top's detailed routing needs about 25 GB and the sign-off
@@ -99,14 +98,15 @@ match (6fc1e1f), the output FIFO's two output registers (48731cc), and the
 BIST start decision, which lost input beats and could run beside a started
 program (ed962b5).
 
-Every figure of the table comes from run R4 (commit fe9b747, fresh clone,
-`make signoff` with `--release`, then `make view_readback`), the layout of
-the mended RTL, whose top is not signed off (the clock slew above).
+Every figure of the table comes from run R5 (commit 1ef13f7, `make signoff`
+with `--release` from the top's sign-off ECO on, in run R4's clone and
+build, then `make view_readback`), release 1.2; the slice's figures are
+R4's, which R5 kept.
 
-| Target (specification) | Measured in R4 |
+| Target (specification) | Measured in R5 |
 |---|---|
-| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice +21.8 ps at SS, +64.9 ps at TT, +81.3 ps at FF; top +1.53 ps at SS, +98.7 ps at TT, +147.6 ps at FF; flat across both levels +1.4 ps at SS, +172.1 ps at FF |
-| hold at SS and FF, 8 ps uncertainty | slice +0.889 ps (FF); top +3.18 ps (FF), +3.5 ps (SS); flat +8.4 ps (SS) and +3.8 ps (FF) in func and shift |
+| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice +21.8 ps at SS, +64.9 ps at TT, +81.3 ps at FF; top +1.55 ps at SS, +97.8 ps at TT, +147.1 ps at FF; flat across both levels +1.4 ps at SS, +172.1 ps at FF |
+| hold at SS and FF, 8 ps uncertainty | slice +0.889 ps (FF); top +3.19 ps (FF), +3.7 ps (SS); flat +9.0 ps (SS) and +3.8 ps (FF) in func and shift |
 | scan shift mode at 100 MHz | both levels' shift mode met in sign-off; every chain shifts in simulation on the final netlists: the top's 14 chains (4,512 edges) and the slice's 2 (4,332 edges) |
 | `cmul_cycles` at most 270 | 268 |
 | `add8_cycles` at most 526 | 524 |
@@ -118,7 +118,7 @@ the mended RTL, whose top is not signed off (the clock slew above).
 | top 2.5:1, die at most 107,000 um2 | 516.40 x 206.55 um, 106,663 um2 |
 | channels at most 12 um | 11.66 um |
 | register clock spread over both levels about 50 ps at SS | open: 104.3 ps over 11,330 registers (521.8 to 626.1 ps); the top's registers 104.3 ps, each slice's 40.3 ps |
-| clock slew at the registers at most 60 ps at TT (sign-off) | open at the top: 71.1 ps at six pins of one leaf; the slice passes |
+| clock slew at the registers at most 60 ps at TT (sign-off) | slice 17.0 ps, top 29.5 ps |
 | BIST over all 18 macros on the final netlists | passes, started by pin and by ring command |
 | SLVT at most 35% of cells | slice 7.8%, top 9.1% |
 | slice M1 to M6, top M1 to M7, M8 and M9 power only | no net above its layers at either level; no router violations |
@@ -128,7 +128,7 @@ the mended RTL, whose top is not signed off (the clock slew above).
 | coverage 90% of lines and branches | slice 100% and 100%; top 99.4% and 98.2% |
 | mutants 85% of all, 70% of control | slice 86.7% and 80%; top 90% and 100% |
 | DRC and LVS | pass at both levels (fakeram taken as its LEF) |
-| hand-off views read back within 10 ps | slice -1.8 to +4.0 ps, top -8.9 to +6.8 ps at SS, FF and TT (the top's views are of a design not signed off) |
+| hand-off views read back within 10 ps | slice -1.8 to +4.0 ps, top -8.9 to +6.8 ps at SS, FF and TT |
 
 Figures that involve the SRAMs rest on their typical-only views and
 behavioural models, so they are estimates.
