@@ -19,8 +19,8 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.2 (tag `v1.2`, on the commit that records run R5) is signed
-off at both levels.** Commit ed962b5 mends the BIST start decision (it lost
+**Release 1.2 (commit 26d2606, tag `v1.2`, run R5) is signed off at both
+levels.** Commit ed962b5 mends the BIST start decision (it lost
 input beats and could run beside a started program), run R4 laid the
 mended design out from a fresh clone and an empty build, and run R5 ran
 R4's layout again from the top's sign-off ECO on, whose detour step
@@ -44,7 +44,7 @@ Release history:
 
 - 1.0: commit b8873ed, tag `v1.0`, run R1 (`runs/release_1_0.rst`); the
   slice signed off, the top not.
-- 1.2: tag `v1.2`, run R5 (`runs/bist_start_r4.rst`); both levels signed
+- 1.2: commit 26d2606, tag `v1.2`, run R5 (`runs/bist_start_r4.rst`); both levels signed
   off under `--release` with the mended BIST start decision (ed962b5); flat
   timing passes, the views read back within 10 ps; the clock spread is
   open. Run R4 before it signed off the slice and not the top (the clock
@@ -88,8 +88,9 @@ Open (in `signoff/pending` with its figures and cause):
   one top at a time.
 
 CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-0bc2d5f, fe9b747 and 263037e, the commit that records R4; the commit after
-263037e adds this line only.
+263037e (R4's record) and at 26d2606 (R5's record, release 1.2) in 12
+minutes; the commit after 26d2606 names the release's commit and adds this
+line only.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
