@@ -8,8 +8,9 @@
 # where its measure improves, no corner's worst setup or hold slack falls below the lesser of its
 # old value and zero, and the clock slew at the leaf holds; setup paths that a leaf swap breaks
 # may be mended by Vt swaps to SLVT along them. Then the input ports' hold as flat timing reads
-# it (below), and last any setup miss left, mended by SLVT swaps along its paths and then by
-# slower leaf buffers at its capturing registers.
+# it (below), then any setup miss left, mended by SLVT swaps along its paths and, where a slice
+# launches it, by faster clock buffers above that slice; last, the clock cells above the latest
+# registers become faster while the register clock spread lies over its target.
 set ::clock_tree_built 1
 set multi_corner 1
 set input_db $::env(LEVEL_DIR)/6_signoff_eco.odb
@@ -159,15 +160,27 @@ proc leaf_driver {clock_pin} {
   return $driver
 }
 
+# the output of a clock buffer or clock gate
+proc clock_cell_output {inst} {
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  error "no clock output on [$inst getName]"
+}
+
 # A leaf swap is kept where the skew measure given improves, the clock slew at the leaf stays
 # under 60 ps or what it was, and no corner's worst setup or hold slack ends below the lesser of
-# its old value and zero, after SLVT swaps along the setup paths that the swap broke
-proc try_leaf_swap {driver direction measure} {
+# its old value and the floor given (zero unless named), after SLVT swaps along the setup paths
+# that the swap broke
+proc try_leaf_swap {driver direction measure {floor 0.0}} {
   set other [vt_step [$driver getMaster] $direction]
   if {$other eq ""} {
     return [list 0 0 ""]
   }
-  set net [[$driver findITerm Y] getNet]
+  set net [[clock_cell_output $driver] getNet]
   set leaf_pins [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [get_pins [pin_name $load]] : [continue]}}]
   set slew_before [tcl::mathfunc::max 0.0 {*}[lmap p $leaf_pins {get_property $p slew_max}]]
   set before [slacks]
@@ -183,7 +196,7 @@ proc try_leaf_swap {driver direction measure} {
   set measure_after [{*}$measure]
   set kept [expr {$measure_after < $measure_before && $slew_after <= max($slew_before, 60.0)}]
   foreach old $before new $after {
-    if {$new < min($old, 0.0) - 0.05} {
+    if {$new < min($old, $floor) - 0.05} {
       set kept 0
     }
   }
@@ -597,44 +610,268 @@ puts [format "setup mend: worst setup %.1f ps to %.1f ps, %d cells made SLVT" \
   $setup_before_mend [corner_slack "" max] $mended]
 step_done setup_mend
 
-# R4's setup mend left -6.5 ps at SS from u_slice0/red_valid into u_reduce's tree registers,
-# with every cell of those paths already SLVT: their leaves clock them 60 ps before the slice's
-# launch. So the leaf buffers of the endpoints still failing become slower, a Vt step at a time,
-# under try_leaf_swap's rule, until the worst setup clears the guard; the paths that those
-# registers launch had 90 ps or more to spare
-set capture_guard 3.0
+# Setup misses left on paths that a slice launches, with every cell of the path SLVT (the
+# reduction outputs into u_reduce's tree registers, which cross the slice row after the slice
+# view's clock-to-output), are mended at their launch: the slice's clock buffers, the one below
+# its clock pin first and then its pair's, become faster, a Vt step at a time, under
+# try_leaf_swap's rule. The slices' registers lie after the top's mean arrival, so these swaps
+# draw them toward the rest; the capturing registers' clock is left where it is.
+set launch_guard 3.0
 proc worst_setup_miss {} {
   return [expr {-[corner_slack "" max]}]
 }
-set capture_before [corner_slack "" max]
-set capture_swaps 0
-set capture_tried {}
-for {set round 0} {$round < 4 && [corner_slack "" max] < $capture_guard} {incr round} {
-  # endpoint names first: a swap invalidates the timer's path ends
-  set failing [lmap path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-    -slack_max $capture_guard] {get_full_name [get_property $path_end endpoint]}]
-  set changed 0
-  foreach end $failing {
-    set driver [leaf_driver [get_pins -of_objects [[get_pins $end] instance] -filter "is_clock == 1"]]
-    if {$driver eq "" || [dict exists $capture_tried $driver] || [corner_slack "" max] >= $capture_guard} {
-      continue
+proc slice_clock_buffers {slice} {
+  set buffers {}
+  set driver [leaf_driver [get_pins $slice/clk]]
+  if {$driver ne ""} {
+    lappend buffers $driver
+    set input_net [[$driver findITerm A] getNet]
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
     }
-    dict set capture_tried $driver 1
-    lassign [try_leaf_swap $driver 1 worst_setup_miss] kept path_swaps text
-    puts "capture leaf: $text, [expr {$kept ? {kept} : {undone}}]"
-    if {$kept} {
-      incr capture_swaps
-      incr path_vt_swaps $path_swaps
-      set changed 1
+  }
+  return $buffers
+}
+set launch_before [corner_slack "" max]
+set launch_swaps 0
+set launch_tried {}
+for {set round 0} {$round < 4 && [corner_slack "" max] < $launch_guard} {incr round} {
+  # the launching slices first: a swap invalidates the timer's path ends
+  set slices {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+      -slack_max $launch_guard] {
+    set start [[[$path_end path] start_path] pin]
+    set cell [get_cells -quiet -of_objects $start]
+    if {[llength $cell] && [get_property $cell ref_name] eq "vpu_slice"} {
+      dict set slices [get_full_name $cell] 1
+    }
+  }
+  set changed 0
+  foreach slice [dict keys $slices] {
+    foreach driver [slice_clock_buffers $slice] {
+      if {[dict exists $launch_tried $driver]} {
+        continue
+      }
+      dict set launch_tried $driver 1
+      while {[corner_slack "" max] < $launch_guard} {
+        lassign [try_leaf_swap $driver -1 worst_setup_miss] kept path_swaps text
+        if {$text eq ""} {
+          break
+        }
+        puts "launch clock: $text, [expr {$kept ? {kept} : {undone}}]"
+        if {!$kept} {
+          break
+        }
+        incr launch_swaps
+        incr path_vt_swaps $path_swaps
+        set changed 1
+      }
     }
   }
   if {!$changed} {
     break
   }
 }
-puts [format "capture leaves: worst setup %.1f ps to %.1f ps, %d leaf buffers made slower" \
-  $capture_before [corner_slack "" max] $capture_swaps]
-step_done capture_leaves
+puts [format "launch clocks: worst setup %.1f ps to %.1f ps, %d slice clock buffers made faster" \
+  $launch_before [corner_slack "" max] $launch_swaps]
+step_done launch_clocks
+
+# The register clock spread over both levels, against the specification's 50 ps at SS: the
+# routed wires put some clock gates' leaves well after the rest, and the clock Vt stage trims
+# only the buffers that feed one leaf alone, not those that the leaves of one gate share nor the
+# gate. So while the spread lies over the target, with the slices' registers taken from their
+# view: where the top's latest register lies after the slices' latest, the clock cells above it
+# whose registers all lie within late_window of it become faster, a Vt step at a time and
+# nearest the register first; else, where the top's earliest register lies before the slices'
+# earliest, its own clock buffers become slower. Each swap is under try_leaf_swap's rule with
+# the launch step's guard as the floor: its measure must fall, the clock slew hold, and no
+# corner's worst setup or hold slack end below the lesser of its old value and 3 ps, so that the
+# spread is not bought with the setup that the steps above won. Trimming the top's latest
+# registers below the slices' gains nothing and costs setup into them.
+set spread_target 50.0
+set late_window 15.0
+set late_try_limit 60
+proc clock_cell_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc is_clock_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match ICG* $master]}]
+}
+# the register clock pins below a clock cell
+proc subtree_registers {inst} {
+  set pins {}
+  set net [[clock_cell_output $inst] getNet]
+  if {$net eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_clock_cell $load] && [[$iterm getMTerm] getName] in {A CLK}} {
+      lappend pins {*}[subtree_registers $load]
+    } else {
+      lappend pins [pin_name $iterm]
+    }
+  }
+  return $pins
+}
+# the clock cells above a register clock pin, nearest first, up to the first one that also feeds
+# a register earlier than the floor given
+proc late_clock_cells {pin_name arrivals floor} {
+  set cells {}
+  set driver [leaf_driver $::clock_pin_object($pin_name)]
+  while {$driver ne "" && [is_clock_cell $driver]} {
+    foreach register [subtree_registers $driver] {
+      if {[dict exists $arrivals $register] && [dict get $arrivals $register] < $floor} {
+        return $cells
+      }
+    }
+    lappend cells $driver
+    set input [clock_cell_input $driver]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  return $cells
+}
+# the slices' registers as their view gives them: the earliest and latest clock pin arrival plus
+# the view's shortest and longest clock tree path
+proc view_clock_tree_path {kind} {
+  global scene
+  set stream [open $::env(SLICE_DIR)/vpu_slice_[string tolower $scene].lib r]
+  set text [read $stream]
+  close $stream
+  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
+    error "the slice's view gives no time unit"
+  }
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)}]
+  if {![regexp $pattern $text -> value]} {
+    error "no ${kind}_clock_tree_path arc in the slice's view"
+  }
+  return [expr {$unit eq "ns" ? 1000.0 * $value : double($value)}]
+}
+set slice_shortest_path [view_clock_tree_path min]
+set slice_longest_path [view_clock_tree_path max]
+proc slice_register_range {} {
+  global scene slice_shortest_path slice_longest_path
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "vpu_slice"} {
+      lappend pins [arrival_at "[$inst getName]/clk" $scene]
+    }
+  }
+  return [list [expr {[tcl::mathfunc::min {*}$pins] + $slice_shortest_path}] \
+    [expr {[tcl::mathfunc::max {*}$pins] + $slice_longest_path}]]
+}
+proc top_register_range {} {
+  set values [dict values [register_arrivals]]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+proc register_spread {} {
+  lassign [top_register_range] top_earliest top_latest
+  lassign [slice_register_range] slice_earliest slice_latest
+  return [expr {max($top_latest, $slice_latest) - min($top_earliest, $slice_earliest)}]
+}
+proc latest_register {} {
+  return [lindex [top_register_range] 1]
+}
+set late_before [top_register_range]
+set spread_before [register_spread]
+set late_swaps 0
+set early_swaps 0
+set late_tries 0
+set late_tried {}
+proc earliest_top_pin {arrivals} {
+  set earliest_pin ""
+  set earliest 1e30
+  dict for {pin arrival} $arrivals {
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $pin
+    }
+  }
+  return $earliest_pin
+}
+proc latest_top_pin {arrivals} {
+  set latest_pin ""
+  set latest -1e30
+  dict for {pin arrival} $arrivals {
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+  }
+  return $latest_pin
+}
+# one swap among the cells given, the first kept, or nothing
+proc spread_swap {cells direction measure label} {
+  global late_tried late_tries path_vt_swaps
+  foreach cell $cells {
+    if {[dict exists $late_tried $cell]} {
+      continue
+    }
+    dict set late_tried $cell 1
+    incr late_tries
+    lassign [try_leaf_swap $cell $direction $measure $::launch_guard] kept path_swaps text
+    if {$text eq ""} {
+      continue
+    }
+    puts "$label clock: $text, [expr {$kept ? {kept} : {undone}}]"
+    if {$kept} {
+      # a cell kept may take a further Vt step
+      dict unset late_tried $cell
+      incr path_vt_swaps $path_swaps
+      return $cell
+    }
+  }
+  return ""
+}
+while {$late_tries < $late_try_limit && [register_spread] > $spread_target} {
+  set arrivals [register_arrivals]
+  lassign [top_register_range] top_earliest top_latest
+  lassign [slice_register_range] slice_earliest slice_latest
+  set changed 0
+  if {$top_latest > $slice_latest} {
+    set pin [latest_top_pin $arrivals]
+    if {[spread_swap [late_clock_cells $pin $arrivals [expr {$top_latest - $late_window}]] -1 latest_register late] ne ""} {
+      incr late_swaps
+      set changed 1
+    }
+  }
+  if {!$changed && $top_earliest < $slice_earliest} {
+    set pin [earliest_top_pin $arrivals]
+    if {[spread_swap [own_clock_buffers $::clock_pin_object($pin)] 1 register_spread early] ne ""} {
+      incr early_swaps
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    puts "spread: no further clock cell to trim at the top's latest or earliest register"
+    break
+  }
+}
+set late_after [top_register_range]
+set spread_after [register_spread]
+puts [format "spread: top's registers %.1f to %.1f ps, then %.1f to %.1f ps; over both levels %.1f ps, then %.1f ps; %d cells made faster, %d slower" \
+  {*}$late_before {*}$late_after $spread_before $spread_after $late_swaps $early_swaps]
+step_done late_clocks
 write_db $out/6_port_skew.odb
 step_done write
 
@@ -669,8 +906,14 @@ puts $summary "leaf_swaps_tried $tried"
 puts $summary "leaf_swaps_kept $swaps"
 puts $summary "path_cells_made_slvt $path_vt_swaps"
 puts $summary "setup_mend_cells_made_slvt $mended"
-puts $summary [format "capture_setup_before_ps %.1f" $capture_before]
-puts $summary "capture_leaves_made_slower $capture_swaps"
+puts $summary [format "launch_setup_before_ps %.1f" $launch_before]
+puts $summary "launch_clock_buffers_made_faster $launch_swaps"
+puts $summary [format "top_registers_before_ps %.1f %.1f" {*}$late_before]
+puts $summary [format "top_registers_after_ps %.1f %.1f" {*}$late_after]
+puts $summary [format "spread_both_levels_view_before_ps %.1f" $spread_before]
+puts $summary [format "spread_both_levels_view_after_ps %.1f" $spread_after]
+puts $summary "late_clock_cells_made_faster $late_swaps"
+puts $summary "early_clock_cells_made_slower $early_swaps"
 foreach name $corners {
   puts $summary [format "%s_setup_wns_ps %.1f" $name [corner_slack $name max]]
   puts $summary [format "%s_hold_wns_ps %.1f" $name [corner_slack $name min]]

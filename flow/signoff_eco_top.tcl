@@ -179,10 +179,8 @@ foreach net [$block getNets] {
 # beside u_trip, has no horizontal track left for it), so the registers go to a buffer on their
 # own side; moving a register off and onto a net also marks both nets as changed, so that the
 # incremental global route routes them anew. The time that a register is to keep is the arrival
-# at its leaf buffer's output, not at its clock pin, since the detour's wire delay is the fault
-# mended here: in run R4 the detour of clknet_leaf_185_clk_regs put its registers 22.6 ps after
-# its buffer's output at SS, so that every leaf within reach seemed 23 ps or more away and none
-# was taken, though clknet_leaf_191_clk_regs reaches its registers 3.4 ps before that output.
+# at its leaf buffer's output, not at its clock pin: the detour's wire delay is the fault mended
+# here, and counted in, it puts every other leaf outside the window.
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
