@@ -11,21 +11,27 @@ Its function is given in the specification and its ports and registers in
 the interface specification.
 
 The RTL from commit ed962b5 on decides a BIST start with the stream input
-closed (Stream input in the interface specification). Release 1.2 is its
-layout, run R5 (commit 1ef13f7): run R4's layout with the sign-off ECO run
-again, which ends ``SIGNOFF PASS`` at ``vpu_slice`` (29 checks) and at
-``vpu`` (30 checks) under ``--release``, with flat timing over both levels
-passing in func and shift at SS and FF (setup +1.4 ps at SS, hold +9.0 ps
-at SS and +3.8 ps at FF), both levels' Liberty views reading back within
-10 ps at SS, FF and TT, and the register clock spread at 104.3 ps (run
-record BIST start decision, runs R4 and R5). Its hand-off files are those
-that R5's ``make handoff`` wrote, listed with their checksums by ``make
-handoff_manifest RUN=R5``. Figures below that name R3 are release 1.1's,
-whose RTL precedes ed962b5.
+closed (Stream input in the interface specification). The current layout of
+that RTL is run R6 (commit 42059fa, run record Register clock spread and the
+reduction setup paths, run R6), and it is not signed off: its register clock
+spread misses the specification's 50 ps (Open items), and R6 took up R5's
+layout at the top's port skew stage rather than running the whole flow from
+a clean checkout. R6 ends ``SIGNOFF PASS`` at ``vpu`` (30 checks) under
+``--release``, with the slice's ``SIGNOFF PASS`` (29 checks) of run R4
+standing; flat timing over both levels passes in func and shift at SS and FF
+(setup +4.3 ps at SS, hold +5.6 ps at SS and +3.8 ps at FF), and the
+register clock spread is 76.5 ps at SS. Both levels' Liberty views read back
+within 10 ps at SS, FF and TT, and ``make handoff_manifest RUN=R6`` lists
+R6's hand-off files with their checksums. Release 1.2 (commit 26d2606, tag
+``v1.2``, run R5) is the same layout before the port skew stage of 42059fa;
+it is not signed off either (clock spread 104.3 ps, and R5 did not start
+from a clean checkout). Figures below that name R3 are release 1.1's, whose
+RTL precedes ed962b5.
 
 Release 1.1 (commit 783e906, tag ``v1.1``) comes from run R3: one ``make
 signoff`` with ``--release`` from a clean checkout, which ended ``SIGNOFF
-PASS`` at ``vpu_slice`` (29 checks) and at ``vpu`` (30 checks), with flat
+PASS`` at ``vpu_slice`` (29 checks) and at ``vpu`` (30 checks) and is not
+signed off, since ``check_targets`` failed the clock spread, with flat
 timing over both levels passing in func and shift at SS and FF (setup +3.9
 ps, hold +3.4 ps at SS and +0.3 ps at FF), and both levels' Liberty views
 reading back against their netlists within 10 ps at SS, FF and TT (run
@@ -885,9 +891,9 @@ views read those edges 7 to 14 ps better than flat timing.
 Open items
 ----------
 
-Both levels pass the sign-off command under ``--release`` in the release
-runs R3 and R5, and flat timing across both levels passes there. This item
-stands open, with its figures and runs.
+Both levels pass the sign-off command under ``--release`` in runs R3, R5
+and R6, and flat timing across both levels passes there. This item stands
+open, with its figures and runs, so the design is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -896,12 +902,14 @@ stands open, with its figures and runs.
      - Figure
      - Bearing on integration
    * - clock spread
-     - 104.3 ps at SS over the registers of both levels in R4 and R5
-       (521.8 to 626.1 ps), against 50 ps; 89.3 ps in R3 and R2 (474.3 to 563.6 ps, the top's registers 500.8 to 563.6 ps,
+     - 76.5 ps at SS over the registers of both levels in R6 (521.2 to
+       597.7 ps), against 50 ps; 104.3 ps in R4 and R5 (521.8 to 626.1
+       ps); 89.3 ps in R3 and R2 (474.3 to 563.6 ps, the top's registers 500.8 to 563.6 ps,
        each slice's within 40.3 ps; C2 and T14d 120.2 ps, R1 119.1 ps,
        T13 99.0 ps). Three attempts have been made: the tree stage's leaf
        trim (T10), a trim in the ECO stage on T10's wires, and the clock Vt
-       trim (T12, T13, R1)
+       trim (T12, T13, R1); the port skew stage's spread step (R6) made
+       the late clock gates and the buffers above them faster
      - the insertion delay is the top registers' mean (see Clocks)
 
 Flat timing's hold at SS, which the trial run T15 failed by 5.78 ps on the

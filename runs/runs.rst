@@ -604,6 +604,17 @@ decided something are linked in the last column.
      - 0
      - 5,072
      - :doc:`bist_start_r4`
+   * - R6
+     - ``vpu``
+     - R5's databases up to the sign-off ECO; from the port skew stage on at 42059fa
+     - ``make signoff`` with ``--release``: PASS, 30 checks (the slice's R4 sign-off PASS stands); flat timing passes (setup +4.3 ps, hold +5.6 ps at SS, +3.8 ps at FF); clock spread 76.5 ps fails ``check_targets`` (R5 104.3 ps)
+     - +4.60
+     - 0
+     - +2.8 (TT)
+     - 0
+     - 0
+     - 5,072
+     - :doc:`clock_spread_r6`
 
 Cell counts
 -----------

@@ -11,7 +11,7 @@ loads the program and the lookup table. It is built in ASAP7 at 1.1 GHz as the
 top `vpu`, which holds four identical hardened slices `vpu_slice` and 18 SRAM
 macros in all.
 
-![the final top of run R5 (release 1.2), with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout_r5.png)
+![the final top of run R6, with the four slices' own layout, M8 and M9 hidden](runs/img/vpu_layout_r6.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
@@ -19,42 +19,47 @@ review findings with their tests in `doc/design_review.rst`.
 
 ## Status
 
-**Release 1.2 (commit 26d2606, tag `v1.2`, run R5) is signed off at both
-levels.** Commit ed962b5 mends the BIST start decision (it lost
-input beats and could run beside a started program), run R4 laid the
-mended design out from a fresh clone and an empty build, and run R5 ran
-R4's layout again from the top's sign-off ECO on, whose detour step
-(1ef13f7) now moves a detoured clock leaf's far registers
-(`runs/bist_start_r4.rst`):
+**Not signed off.** The current layout is run R6 (commit 42059fa,
+`runs/clock_spread_r6.rst`): R5's layout taken up again at the top's port
+skew stage, whose setup mend and spread step 42059fa changes. R6 did not run
+the whole flow from a clean checkout, and its register clock spread misses
+the specification's 50 ps, so by the project's rule it is not signed off:
 
 - `SIGNOFF PASS vpu_slice: 29 passed` under `--release` (R4; the slice's
-  RTL, flow and figures are unchanged since release 1.1).
-- `SIGNOFF PASS vpu: 30 passed` under `--release` (R5): setup +1.55 ps at
-  SS, hold +3.19 ps at FF, clock slew at most 29.5 ps at TT.
-- Own checks in R5: `reset_x`, both scan shifts, `bist_netlist`,
-  `flat_timing` (func and shift, SS and FF: setup +1.4 ps, hold +9.0 ps at
-  SS and +3.8 ps at FF) and `ir_report` pass; `check_targets` fails the
-  register clock spread alone (see Open).
-- Not run: the whole flow from a clean checkout at 1ef13f7. R5's top
-  stages before the sign-off ECO, and the slice, are R4's; the later
-  commits change only the port skew stage and the sign-off ECO, which R5
-  ran again.
+  RTL, flow and databases are unchanged since R4).
+- `SIGNOFF PASS vpu: 30 passed` under `--release` (R6): setup +4.60 ps,
+  hold +2.83 ps (worst over SS, TT and FF), 121.94 mW.
+- Own checks in R6: `reset_x`, both scan shifts, `bist_netlist`,
+  `flat_timing` (func and shift, SS and FF: setup +4.3 ps at SS, hold
+  +5.6 ps at SS and +3.8 ps at FF) and `ir_report` (1.707%) pass;
+  `check_targets` fails the register clock spread alone.
+- Register clock spread over both levels 76.5 ps at SS (521.2 to 597.7
+  ps), against the specification's 50 ps: better than R3's 89.3 ps and
+  R5's 104.3 ps, and still open.
+- Not run: the whole flow from a clean checkout at 42059fa. R6's top
+  stages before the port skew stage are R5's (its sign-off ECO, at
+  1ef13f7) and R4's (up to the clock Vt trim, at 5647d52 and fe9b747); the
+  slice is R4's. Commit 42059fa changes the port skew stage and, in the
+  sign-off ECO's script, comments only.
 
 Release history:
 
-- 1.0: commit b8873ed, tag `v1.0`, run R1 (`runs/release_1_0.rst`); the
-  slice signed off, the top not.
-- 1.2: commit 26d2606, tag `v1.2`, run R5 (`runs/bist_start_r4.rst`); both levels signed
-  off under `--release` with the mended BIST start decision (ed962b5); flat
-  timing passes, the views read back within 10 ps; the clock spread is
-  open. Run R4 before it signed off the slice and not the top (the clock
-  slew at six pins of one detoured leaf), which 1ef13f7 mends.
-- 1.1: commit 783e906, tag `v1.1`, run R3 (`runs/release_1_1.rst`); both
-  levels signed off under `--release`, flat timing passes, the views read
-  back within 10 ps; the clock spread is open. An earlier attempt, R2 at
-  56387c5, signed off the slice and not the top (one pin's slew, the
+- 1.2: commit 26d2606, tag `v1.2`, run R5 (`runs/bist_start_r4.rst`);
+  `SIGNOFF PASS` at both levels under `--release` with the mended BIST
+  start decision (ed962b5); flat timing passes, the views read back within
+  10 ps. Not signed off: `check_targets` failed the clock spread (104.3 ps),
+  and R5 took up R4's clone at the sign-off ECO, not a clean checkout. Run
+  R4 before it passed the slice and not the top (the clock slew at six pins
+  of one detoured leaf), which 1ef13f7 mends.
+- 1.1: commit 783e906, tag `v1.1`, run R3 (`runs/release_1_1.rst`); one
+  `make signoff` from a clean checkout, `SIGNOFF PASS` at both levels
+  under `--release`, flat timing passes, the views read back within 10 ps.
+  Not signed off: `check_targets` failed the clock spread (89.3 ps). An
+  earlier attempt, R2 at 56387c5, signed off the slice and not the top (one pin's slew, the
   recorded cell area) and failed flat setup at `m_axis_tvalid`; commits
   bb6f8d7, 67bec68 and a8c8fba mend those at their cause.
+- 1.0: commit b8873ed, tag `v1.0`, run R1 (`runs/release_1_0.rst`); the
+  slice signed off, the top not.
 
 The clean runs C2 (4ee6f0e) and C3 (b7045f2) ended `SIGNOFF PASS` at both
 levels under `--release` with the former views (`runs/top_signoff_eco.rst`);
@@ -69,28 +74,30 @@ slice's figures equal C2's.
 
 Closed: the BIST start decision's two faults (ed962b5), with the race
 sweeps of the testbench's ring run failing before the mend and passing
-after it; the top's clock slew at a detoured leaf (1ef13f7, R5); in R5 both
-levels' sign-off under `--release`, flat timing in both modes and corners,
-`ir_report` at 1.25 times peak, BIST, scan shift and reset simulations on
-the final netlists, and both levels' views read back within 10 ps at SS,
-FF and TT; the BIST run with a stuck program memory bit (`mbist_fail`
-stuck at 0 is caught).
+after it; the top's clock slew at a detoured leaf (1ef13f7, R5); the setup
+paths from `u_slice0`'s `red_valid` into `u_reduce`'s tree registers, now
+mended at their launch (slice 0's clock buffers, 42059fa) and no longer by
+slower leaves at the capturing registers; the late clock gates of the write
+crossbar that set the top's latest registers (42059fa, R6). In R6: the top's
+sign-off under `--release`, flat timing in both modes and corners, `ir_report` at 1.25 times peak, BIST, scan shift and reset
+simulations on the final netlists, and both levels' views read back within
+10 ps at SS, FF and TT; the BIST run with a stuck program memory bit
+(`mbist_fail` stuck at 0 is caught). The capture-leaf step of the port skew
+stage (fe9b747 to 27f8e91) is no longer in the flow; it is readable at
+27f8e91 and R4 and R5 ran it.
 
 Open (in `signoff/pending` with its figures and cause):
 
-- The register clock spread over both levels, 104.3 ps at SS in R4 and R5
-  against 50 ps (R3 89.3 ps).
-- Weakness: setup is thin at the top (R5 +1.55 ps at SS, `u_slice0`'s
-  `red_valid` into `u_reduce`'s tree registers, after the capture-leaf
-  step) and flat (+1.4 ps).
+- The register clock spread over both levels, 76.5 ps at SS in R6 against 50 ps
+  (R4 and R5 104.3 ps, R3 89.3 ps).
+- Not run: `make signoff` from a clean checkout of 42059fa.
 - Weakness: the top's detailed routing needs about 25 GB and the sign-off
   ECO's routing 20 GB whatever the thread count, so a machine of 47 GB runs
   one top at a time.
 
 CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
-263037e (R4's record) and at 26d2606 (R5's record, release 1.2) in 12
-minutes; the commit after 26d2606 names the release's commit and adds this
-line only.
+26d2606 (R5's record) in 12 minutes and at 42059fa (the port skew stage's
+mend) in CI_MIN minutes; the later commits change documents only.
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
@@ -99,15 +106,15 @@ match (6fc1e1f), the output FIFO's two output registers (48731cc), and the
 BIST start decision, which lost input beats and could run beside a started
 program (ed962b5).
 
-Every figure of the table comes from run R5 (commit 1ef13f7, `make signoff`
-with `--release` from the top's sign-off ECO on, in run R4's clone and
-build, then `make view_readback`), release 1.2; the slice's figures are
-R4's, which R5 kept.
+Every figure of the table comes from run R6 (commit 42059fa, `make signoff`
+with `--release` from the top's port skew stage on, on R5's build, then
+`make view_readback`), unless it names another run; the slice's figures are
+R4's, which R5 and R6 kept.
 
-| Target (specification) | Measured in R5 |
+| Target (specification) | Measured in R6 |
 |---|---|
-| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice +21.8 ps at SS, +64.9 ps at TT, +81.3 ps at FF; top +1.55 ps at SS, +97.8 ps at TT, +147.1 ps at FF; flat across both levels +1.4 ps at SS, +172.1 ps at FF |
-| hold at SS and FF, 8 ps uncertainty | slice +0.889 ps (FF); top +3.19 ps (FF), +3.7 ps (SS); flat +9.0 ps (SS) and +3.8 ps (FF) in func and shift |
+| clock 909 ps at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slice +21.8 ps at SS, +64.9 ps at TT, +81.3 ps at FF; top +4.60 ps (worst, SS); flat across both levels +4.3 ps at SS, +170.0 ps at FF |
+| hold at SS and FF, 8 ps uncertainty | slice +0.889 ps (FF); top +2.83 ps (worst over SS, TT and FF; the reports' first paths +2.9 SS, +2.8 TT, +3.1 FF); flat +5.6 ps (SS) and +3.8 ps (FF) in func and shift |
 | scan shift mode at 100 MHz | both levels' shift mode met in sign-off; every chain shifts in simulation on the final netlists: the top's 14 chains (4,512 edges) and the slice's 2 (4,332 edges) |
 | `cmul_cycles` at most 270 | 268 |
 | `add8_cycles` at most 526 | 524 |
@@ -118,10 +125,10 @@ R4's, which R5 kept.
 | slice 1:2 at 54% utilization, die at most 10,700 um2 | 73.01 x 146.07 um, 54.8%, 10,664 um2 |
 | top 2.5:1, die at most 107,000 um2 | 516.40 x 206.55 um, 106,663 um2 |
 | channels at most 12 um | 11.66 um |
-| register clock spread over both levels about 50 ps at SS | open: 104.3 ps over 11,330 registers (521.8 to 626.1 ps); the top's registers 104.3 ps, each slice's 40.3 ps |
-| clock slew at the registers at most 60 ps at TT (sign-off) | slice 17.0 ps, top 29.5 ps |
+| register clock spread over both levels about 50 ps at SS | open: 76.5 ps over 11,330 registers (521.2 to 597.7 ps); the top's registers 521.8 to 597.7 ps (75.9 ps), each slice's 40.3 ps (R5 104.3 ps, R3 89.3 ps) |
+| clock slew at the registers at most 60 ps at TT (sign-off) | slice 17.0 ps (R4); top: sign-off's clocks check passes (R6; 29.5 ps in R5, not read in R6) |
 | BIST over all 18 macros on the final netlists | passes, started by pin and by ring command |
-| SLVT at most 35% of cells | slice 7.8%, top 9.1% |
+| SLVT at most 35% of cells | slice 7.8%, top 9.2% |
 | slice M1 to M6, top M1 to M7, M8 and M9 power only | no net above its layers at either level; no router violations |
 | static IR drop 0.4% (slice) and 2.0% (top) at peak | slice 0.386% (VDD) and 0.344% (VSS); top 1.043% (VDD) and 1.023% (VSS), at 121.9 mW on the workload |
 | IR drop 3% per rail at 1.25 times peak | worst VDD 1.707% at `u_slice1` (the top's 0.979% there plus the slice's 0.386%, times 1.25); the top alone 1.304% (VDD) and 1.278% (VSS) |
@@ -173,8 +180,10 @@ attempt in an OpenROAD session of its own) and
 `top_port_skew` (Vt swaps only, on the routed wires: the output ports' and
 the slices' edges' setup guards, leaf buffers for hold and for the port
 registers' skew, the input ports' hold as flat timing reads it, slew, and
-any setup miss left, by SLVT swaps along it and then slower leaves at its
-capturing registers). Each writes a checkpoint database under
+any setup miss left, by SLVT swaps along it and then, where a slice launches
+it, faster clock buffers above that slice; last, faster clock cells above the
+top's latest registers, and slower ones at its earliest, while the register
+clock spread lies over its target). Each writes a checkpoint database under
 `build/vpu_slice/` or `build/vpu/`, with its log and a line in
 `runtimes.txt`. `NUM_THREADS` (default 8) pins the slice's thread count and
 `TOP_THREADS` (default 12) the top's. `TOP_ECO=0` leaves the top's ECO
