@@ -693,14 +693,12 @@ step_done launch_clocks
 set spread_target 50.0
 set late_window 15.0
 set late_try_limit 60
+# the clock input of a buffer or clock gate, or nothing
 proc clock_cell_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
+  if {[catch {clock_input $inst} iterm]} {
+    return ""
   }
-  return ""
+  return $iterm
 }
 proc is_clock_cell {inst} {
   set master [[$inst getMaster] getName]

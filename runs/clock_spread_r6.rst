@@ -162,3 +162,14 @@ together, or the tree built on the routed wires' delay.
 Not run: ``make signoff`` from a clean checkout of 42059fa, which would run
 every stage again (about five hours on this machine). So R6 is not signed
 off by the project's rule, besides the clock spread.
+
+After R6, commit 7-after-R6 makes the port skew stage's
+``clock_cell_input`` call ``clock_input`` of ``flow/clock_procs.tcl`` in
+place of a copy of its loop (found by the repository's duplicate search).
+The stage at that commit, run on R5's sign-off ECO database in a scratch
+folder (4 threads), gave a summary equal to R6's in every line but the run
+times, and the same swaps in its log; R6's layout was not made again.
+``clock_cell_output`` keeps the same shape as ``clock_input`` for the
+output pins (Y, GCLK); it is left, since a shared procedure in
+``flow/clock_procs.tcl`` would make every stage that reads that file run
+again.

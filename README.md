@@ -97,7 +97,9 @@ Open (in `signoff/pending` with its figures and cause):
 
 CI: `.ci/run` (`make ci`) from a clean clone with an empty HOME passed at
 26d2606 (R5's record) in 12 minutes and at 42059fa (the port skew stage's
-mend) in CI_MIN minutes; the later commits change documents only.
+mend) in 15 minutes, beside R6's sign-off; the later commits change
+documents and, in the port skew stage, one procedure's form (see the run
+record).
 
 RTL freeze: the RTL was frozen at commit 57b96e9. Each later change names its
 reason in its commit: the registered BIST select (726ead7), the valid outputs
