@@ -163,7 +163,7 @@ Not run: ``make signoff`` from a clean checkout of 42059fa, which would run
 every stage again (about five hours on this machine). So R6 is not signed
 off by the project's rule, besides the clock spread.
 
-After R6, commit 7-after-R6 makes the port skew stage's
+After R6, commit c27fdc8 makes the port skew stage's
 ``clock_cell_input`` call ``clock_input`` of ``flow/clock_procs.tcl`` in
 place of a copy of its loop (found by the repository's duplicate search).
 The stage at that commit, run on R5's sign-off ECO database in a scratch
